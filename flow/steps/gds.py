@@ -44,17 +44,29 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+# Some kit cells are empty in the kit's own stream (the SRAMs' bit-cell corner and edge
+# placeholders); only a cell that the streams leave empty but that has layout of its own is missing.
+placeholders = set()
 for stream in streams:
+    source = pya.Layout()
+    source.read(stream)
+    placeholders.update(cell.name for cell in source.each_cell() if cell.is_empty())
     layout.read(stream)
 
 final = pya.Layout()
 final.dbu = layout.dbu
 final.create_cell(top).copy_tree(layout.cell(top))
-empty = [cell.name for cell in final.each_cell() if cell.is_empty()]
+empty = [cell.name for cell in final.each_cell() if cell.is_empty() and cell.name not in placeholders]
+kept = sorted(cell.name for cell in final.each_cell() if cell.is_empty() and cell.name in placeholders)
+if kept:
+    print(f"gds: {len(kept)} cells empty in the kit's own streams: {', '.join(kept)}")
 if empty:
     raise RuntimeError(f"gds: no layout for {', '.join(sorted(empty)[:10])}")
+# without timestamps, so that a rebuild gives the same bytes
 target = os.path.join(build, f"{level}.gds")
-final.write(target)
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+final.write(target, save)
 print(f"gds: {target}, {final.cells()} cells")
 
 # picture of the routed layout
