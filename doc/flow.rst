@@ -503,11 +503,19 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
        ``supply_pin_layer``, every flop is a scan flop with SCD and an SCE
        from ``scan_en`` through buffers, and the scan ports exist. The
        level's layers and the database's shapes stay within the locked
-       limits' ``top_layer`` and ``top_supply_layer``.
+       limits' ``top_layer`` and ``top_supply_layer``. Every channel
+       between two partitions, a gap between facing tile edges that no
+       macro crosses, is at most 30 um wide. A level with fewer than two
+       partitions prints ``N/A channels`` and counts it apart from the
+       passes.
      - ``check-floorplan-fault``: ``tests/cases/flow_damage_floorplan.tcl``
        moves ``flag_valid`` to the north edge, turns one scan flop back into
        a plain flop and adds 2,000 buffers. The check must fail on
        ``pin_sides``, ``scan_flops`` and ``utilization``.
+       ``check-floorplan-channel-fault``: ``tests/cases/flow_damage_channel.tcl``
+       moves ``u_tile1`` of the placed top three rows south, which widens its
+       channel to ``u_tile0`` from 22.68 to 34.02 um and must fail
+       ``channels`` alone.
    * - (every stage log)
      - ``scripts/check_log.tcl``, as under Logs.
      - ``check-log-fault``: ``tests/cases/flow_bad_place.txt`` holds an
@@ -620,11 +628,14 @@ order:
    * - 5
      - ``make LEVEL=pi0_veto handoff``
    * - 6
+     - ``check-floorplan`` on both levels and
+       ``check-floorplan-channel-fault``
+   * - 7
      - ``signoff run signoff/pi0_veto.toml``, kept in
        ``build/pi0_veto/reports/signoff.txt``
-   * - 7
-     - the top's ``check-topmetal2`` and ``check-topmetal2-fault``
    * - 8
+     - the top's ``check-topmetal2`` and ``check-topmetal2-fault``
+   * - 9
      - the top's ``check-current-density``, ``check-reset-four-state`` and
        its fault case, ``check-top-scan`` and its fault case,
        ``check-flat-timing`` and its fault case

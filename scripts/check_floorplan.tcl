@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set passed 0
 set failed 0
+set inapplicable 0
 
 proc result {name ok detail} {
     if {$ok} {
@@ -16,6 +17,12 @@ proc result {name ok detail} {
         puts "FAIL $name: $detail"
         incr ::failed
     }
+}
+
+# an item that the level cannot hold is neither passed nor failed, and is counted apart
+proc not_applicable {name detail} {
+    puts "N/A $name: $detail"
+    incr ::inapplicable
 }
 
 proc microns {value} {
@@ -145,6 +152,64 @@ foreach inst $macro_insts {
     }
 }
 result macro_orientation [expr {![llength $misoriented]}] "[llength $macro_insts] macros, [llength $misoriented] misoriented [lrange $misoriented 0 3]"
+
+# channels between partitions
+set partitions {}
+foreach inst $macro_insts {
+    if {[[$inst getMaster] getName] in $hard_blocks} {
+        lappend partitions [$inst getName] [bounds [$inst getBBox]]
+    }
+}
+set partitions [lsort -stride 2 -index 0 $partitions]
+set channels {}
+set crossed {}
+set widest ""
+foreach {name box} $partitions {
+    foreach {other other_box} $partitions {
+        if {[string compare $other $name] <= 0} continue
+        lassign $box ax0 ay0 ax1 ay1
+        lassign $other_box bx0 by0 bx1 by1
+        if {min($ay1, $by1) > max($ay0, $by0) && max($bx0 - $ax1, $ax0 - $bx1) >= 0} {
+            set strip [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
+            set width [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+        } elseif {min($ax1, $bx1) > max($ax0, $bx0) && max($by0 - $ay1, $ay0 - $by1) >= 0} {
+            set strip [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
+            set width [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        } else {
+            continue
+        }
+        set crossing ""
+        foreach inst $macro_insts {
+            if {[$inst getName] in [list $name $other]} continue
+            if {[box_area [overlap $strip [bounds [$inst getBBox]]]] > 0} {
+                set crossing [$inst getName]
+                break
+            }
+        }
+        if {$crossing ne ""} {
+            lappend crossed "$name-$other by $crossing"
+            continue
+        }
+        lappend channels "$name-$other [format %.2f $width] um"
+        if {$widest eq "" || $width > [lindex $widest 0]} {
+            set widest [list $width $name $other]
+        }
+    }
+}
+set count [expr {[llength $partitions] / 2}]
+# the specification's limit between partitions, as the floorplan's channel table states it
+set channel_limit 30.0
+set crossings [expr {[llength $crossed] ? " ([join $crossed ", "])" : ""}]
+if {$count < 2} {
+    set held [expr {$count ? "one partition ([lindex $partitions 0])" : "no partitions"}]
+    not_applicable channels "$level holds $held, and a channel lies between two"
+} elseif {$widest eq ""} {
+    result channels 0 "no channel found between the $count partitions, [llength $crossed] gaps crossed by a macro$crossings"
+} else {
+    lassign $widest width name other
+    result channels [expr {$width <= $channel_limit}] \
+        "[llength $channels] channels between $count partitions ([join $channels ", "]), widest [format %.2f $width] um between $name and $other, limit [format %.0f $channel_limit] um, [llength $crossed] gaps set aside because a macro crosses them$crossings"
+}
 
 # pin sides and layers
 set edge_layer(east) [lindex $pin_layers 0]
@@ -291,5 +356,5 @@ foreach bterm [$block getBTerms] {
 result routing_layers [expr {$signal_ok && $supply_ok && !$high_shapes}] \
     "signals $signal_layers against $top_layer, supply pins $supply_pin_layer against $top_supply_layer, $high_shapes shapes above them"
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $inapplicable not applicable"
 exit [expr {$failed ? 1 : 0}]
