@@ -205,7 +205,7 @@ or error fails the stage, and so does a log that lacks the line that the
 stage prints last (``saved 2_floorplan`` and so on, ``End of script`` for
 synthesis). This catches an SDC name that matches nothing (``STA-0366`` and
 its kind). A warning that is known to be harmless is listed in the script
-with its reason, and one is listed now.
+with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,13 @@ with its reason, and one is listed now.
    * - ``RSZ-0062``
      - Setup repair stopped short of its margin. The stage's timing report
        gives the slack, and sign-off judges it.
+   * - ``DRT-0418``
+     - The SRAMs' pins lie off the routing grid, and the router reaches them
+       off the grid. On the top's run P5, sign-off's routing, DRC and LVS
+       checks passed.
+   * - KLayout's ``No mapping for purpose 'BLOCKAGE'``
+     - The GDS step reads the DEF's placement blockages, which have no mask
+       layer.
 
 The place step also fails when ``check_setup`` reports anything
 (``reports/check_setup.txt``). The pdn, place, cts and route steps fail on an
@@ -408,7 +415,24 @@ columns as one block and put 115 of 424 leaf buffers at the north edge, up to
 instead.
 
 ``flow/LEVEL/eco.tcl`` is optional and is sourced by the final step. The
-top's file holds no fix now, and the tile has none.
+tile has none. The top's file repairs on the routed database and then routes
+it again:
+
+#. extract, and time both corners on the routed wires
+   (``reports/eco_routed.*``)
+#. remove the fill, and repair slews and loads on Steiner estimates with a
+   40% margin, because the nets that detour round the SRAM rows are far
+   longer than their estimates
+#. read the extracted parasitics back, size cells for setup and insert hold
+   buffers, legalize (``reports/eco_repaired.*``)
+#. clear the routes of every signal net, then global route, antenna repair,
+   detailed route, antenna rounds and fill as in the route step
+
+The resizer cannot buffer a routed net (``RSZ-0074``, no buffer tree from
+the global routes), and the router cannot take up its own routes again
+(``DRT-1010`` at the wire ends that it extended at off-grid pins), so the
+whole design is routed afresh. The final step takes about as long as the
+route step.
 
 Kit set-up
 ==========

@@ -1,6 +1,12 @@
 # warnings that a stage may print, with the reason each is harmless
 set harmless {
     RSZ-0062 "setup repair stopped short of its margin; the stage's timing report gives the slack, and sign-off judges it"
+    DRT-0418 "the SRAMs' pins lie off the routing grid and the router reaches them off-grid; on run P5 sign-off's routing, DRC and LVS checks passed"
+}
+
+# tool lines without a message code, matched on their text
+set harmless_text {
+    "Warning: No mapping for purpose 'BLOCKAGE'" "KLayout reading the DEF's placement blockages, which carry no mask layer"
 }
 
 lassign $argv log marker
@@ -29,6 +35,13 @@ while {[gets $handle line] >= 0} {
         if {$kind eq "WARNING" && [dict exists $harmless $code]} continue
         lappend problems "$number: $line"
     } elseif {[regexp {^(Error|ERROR|Warning):|: (warning|error): } $line]} {
+        set known 0
+        foreach {text reason} $harmless_text {
+            if {[string first $text $line] == 0} {
+                set known 1
+            }
+        }
+        if {$known} continue
         lappend problems "$number: $line"
     }
 }

@@ -1,1 +1,76 @@
-# fixes made on the routed database go here
+# timing of the routed wires
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/eco_routed.spef
+proc read_routed_parasitics {} {
+    foreach corner $::repair_corners {
+        read_spef -corner $corner $::build/eco_routed.spef
+    }
+}
+read_routed_parasitics
+hold_test_controls 0
+report_corner_timing $reports/eco_routed $repair_corners
+report_placed_timing $reports/eco_routed
+remove_fillers
+
+# The resizer builds no buffer tree on a routed net (RSZ-0074), so slew and load are repaired on
+# Steiner estimates, and the extracted parasitics are read back for timing. In run P5 the nets over
+# 0.1 pF came out of detailed routing 18% longer than their global routes at the median and 70%
+# at the 90th percentile, most of them across the spine, hence the margin.
+set electrical_margin 40
+est::set_parasitics_src placement
+release_test_controls
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+
+# A net that a buffer now splits keeps the whole routed net's parasitics on its driver side, which
+# is pessimistic, and its other pins are reported as missing from it (STA-1651).
+suppress_message STA 1651
+read_routed_parasitics
+unsuppress_message STA 1651
+
+# sizing only on the routed design, hold buffers as after the tree
+hold_test_controls 0
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -verbose
+release_test_controls
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+hold_test_controls 0
+report_corner_timing $reports/eco_repaired $repair_corners
+
+# The router cannot take its own routes up again (DRT-1010 at the wire ends that it left on
+# off-grid pins), so every signal net is routed afresh on the repaired placement.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "eco: routes of $cleared nets cleared"
+
+# global route as in the route stage
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco.congestion.rpt -verbose -allow_congestion
+repair_antennas $antenna_cell -iterations 5
+check_placement -verbose
+
+# detailed route and antennas
+suppress_message DRT 349
+set route_args [list -output_drc $reports/eco.drc.rpt -output_maze $build/eco.maze.log -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < $antenna_iterations} {
+    repair_antennas $antenna_cell
+    detailed_route {*}$route_args
+    incr round
+}
+check_antennas -report_file $reports/eco.antennas.txt
+puts "eco: [detailed_route_num_drvs] routing violations after $round antenna rounds"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies

@@ -18,7 +18,7 @@ lefs = [os.path.join(cells, "lef", "sg13g2_tech.lef"), os.path.join(cells, "lef"
 streams = [os.path.join(cells, "gds", "sg13g2_stdcell.gds")]
 for macro in design["macros"]:
     if os.path.exists(f"designs/{macro}.json"):
-        folder = os.path.join(os.path.dirname(build), macro)
+        folder = os.path.abspath(os.path.join(os.path.dirname(build), macro))
         lefs.append(os.path.join(folder, f"{macro}.lef"))
         streams.append(os.path.join(folder, f"{macro}.gds"))
     else:
