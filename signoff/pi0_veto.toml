@@ -48,3 +48,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[38]", "out_data[39]", "out_data[40]", "out_data[41]"]
+reason = "reserved bits of the veto record, 0 in every word as the interface states"
