@@ -5,10 +5,12 @@ set sram_clock_buffer sg13g2_buf_8
 
 set block [ord::get_db_block]
 set sram_clock_pins {}
+set sram_clock_sources {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "pair_tile"} continue
     set pin [$inst findITerm A_CLK]
     lappend sram_clock_pins $pin
+    lappend sram_clock_sources [$pin getNet]
     $pin disconnect
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins held apart from the tree"
@@ -51,19 +53,44 @@ foreach inst [$block getInsts] {
     set output [$inst findITerm X]
     lappend tree_nets [list [$output getNet] [clock_arrival [$inst getName]/X] {*}[pin_location $output]]
 }
+# An SRAM may only be fed from a branch of its own clock that passes buffers alone, since a tap
+# behind a clock gate would clock it only when that gate opens.
+proc buffered_branches {source} {
+    set found [list $source]
+    set queue [list $source]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && $output ni $found} {
+                lappend found $output
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
+
 set index 0
-foreach pin $sram_clock_pins {
+foreach pin $sram_clock_pins source $sram_clock_sources {
     lassign [pin_location $pin] x y
+    set allowed [buffered_branches $source]
     set best ""
     set best_cost 1e9
     foreach candidate $tree_nets {
         lassign $candidate net arrival net_x net_y
+        if {$net ni $allowed} continue
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
         set cost [expr {abs($arrival - $target) + $distance / 2000.0}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
         }
+    }
+    if {$best eq ""} {
+        error "clock: no ungated branch of [$source getName] for [[$pin getInst] getName]"
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
     set leaf [odb::dbNet_create $block sram_clock_$index]
