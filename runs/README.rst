@@ -132,6 +132,39 @@ standard-cell area of the level without macros and fill.
      - 0 (router), 1 antenna net
      - 500,266 (synth.)
      - place 141 s, tree 167 s, route 5,046 s (6 threads)
+   * - T6
+     - ``pair_tile``
+     - T5 with the GDS written without timestamps (01284a2)
+     - GDS, signed off
+     - +0.675
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 265,646
+     - sign-off about 35 min (5 jobs)
+   * - P6
+     - ``pi0_veto``
+     - P5 with slews and loads repaired on the global routes, 40% margin
+     - detailed route, stopped
+     - -13.219 after repair (global routes)
+     - -14.234
+     - -0.007 (fast)
+     - 0
+     - not run
+     - not recorded
+     - stopped in detailed routing
+   * - P5E
+     - ``pi0_veto``
+     - P5's routed database through the ECO stage (369a71c)
+     - ECO, routed again, extracted, GDS
+     - -4.131
+     - -4.443
+     - +0.043 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - see sign-off
+     - final step 5,059 s (6 threads)
    * - B1
      - bench
      - cae67b6, then 06ebb72
@@ -145,8 +178,9 @@ standard-cell area of the level without macros and fill.
      - seconds
 
 Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
-``top_floorplan.rst``, ``crowded_sector.rst`` and ``top_route.rst``. The
-pictures are ``pair_tile_route.png`` (T4, routed, written by the flow's GDS
-step), ``pi0_veto_cts.png`` (P4 after the clock tree, written by
+``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst`` and
+``top_eco.rst``. The pictures are ``pair_tile_route.png`` (T4, routed) and
+``pi0_veto_route.png`` (P5E, routed), both written by the flow's GDS step,
+``pi0_veto_cts.png`` (P4 after the clock tree, written by
 ``scripts/stage_picture.py`` from the stage's DEF) and ``pi0_veto_place.png``
 (the placed top of the floorplan trial P1, after its fix).

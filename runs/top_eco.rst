@@ -1,0 +1,204 @@
+======================
+Top layout and its ECO
+======================
+
+P5's routed database was judged by ``signoff run --only
+drc,lvs,routing,antenna`` once its GDS merged, and then taken through the ECO
+stage (``flow/pi0_veto/eco.tcl``, run inside the final step) as run P5E.
+Run P6 tried the electrical repair on the global routes of the route stage
+instead, and was stopped.
+
+P5 layout
+=========
+
+The GDS step had stopped on four SRAM kit cells without layout. They are
+empty in the kit's own SRAM streams too (bit-cell corner and edge
+placeholders), so the merge check now fails only on a cell that its stream
+leaves empty. P5's layout then merged into 313 cells. The GDS is also written
+without timestamps, since two builds of the same tile had given different
+bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (``signoff``, P5)
+     - Result
+     - Time (s)
+   * - routing
+     - PASS, 6 of 6
+     - 873
+   * - lvs
+     - PASS, 13 of 13 (tiles and SRAMs as black boxes)
+     - 2,802
+   * - drc
+     - PASS, 3 of 3 (density not checked)
+     - 3,785
+   * - antenna
+     - FAIL, ``flag_bits[21]`` on Metal2 at ``hold9929/A``, ratio 221.57
+       against 200
+     - 75
+
+The router's 476 DRT-0418 warnings (SRAM pins off the routing grid) left no
+DRC, LVS or routing fault, so the log check now lists DRT-0418 as harmless,
+and P5's route stage was stamped after its log passed that check. The
+routed database is the one that the committed route step wrote.
+
+ECO on the routed database
+==========================
+
+Two ways to repair the routed database in place failed.
+
+- The resizer, run on the routed database, crashed in
+  ``grt::GlobalRouter::getPinGridPositions`` while it buffered a net. After a
+  global route in the same session it stopped instead with
+  ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+  '_32641_/Y' and net '_00980_' ... found route to 1 pins, expected 2``.
+  Sizing, pin swaps and hold buffers worked. Electrical repair on Steiner
+  estimates (parasitics source ``placement``) also worked, and it inserted
+  120 buffers and resized 103 cells.
+- The router cannot take up its own routes. With them kept, it stopped in
+  its first pass with ``[ERROR DRT-1010] Unsupported non-orthogonal wire
+  begin=(1189.92, 348.6) end=(1224.48, 349.44), layer Metal2 on net
+  win_count\[8\]`` on 74 nets, each with a wire end that it had extended at an
+  off-grid tile or SRAM pin. 1,740 nets of P5 carry such ends. With the routes
+  of those nets and of the 1,356 nets that the repair changed cleared, it ended its first pass with
+  305,455 violations (155,126 shorts on Metal3) against 11,892 for a route
+  from nothing, and that run was stopped.
+
+The ECO stage therefore repairs on the extracted parasitics, legalizes, and
+routes every signal net again on the repaired placement with the route
+stage's settings, antenna repair and fill.
+
+Run P6
+======
+
+P6 moved the electrical repair into the route stage. After global routing it
+ran ``repair_design`` with a 40% slew and capacitance margin, then the
+incremental route and the usual timing repair. The repair inserted 173
+buffers and resized 61 cells, and legalizing them moved cells by 46,274 um in
+all (up to 208 um). After the timing repair and the incremental route the
+slow corner read -13.219 ns, on a path through ``_31575_`` (``a221oi_1``)
+with a slew of 4.86 ns on 0.250 pF. P6 was stopped in detailed routing and
+the change was taken back out of the route stage.
+
+Run P5E
+=======
+
+P5E is P5's routed database taken through the committed ECO stage (369a71c)
+by ``make LEVEL=pi0_veto final``, then ``gds``. On the extracted routes the
+stage found slews and loads over the limit on about 100 pins, and the
+electrical repair resized 103 cells and inserted 120 buffers in 211 nets.
+Sizing for setup resized 4 more and stopped short of its margin (RSZ-0062),
+and the hold repair inserted 28 buffers. The new routes had no global-route
+overflow (Metal2 33%, Metal3 37%, Metal4 12%, Metal5 19%) and no violation
+after nine passes (11,488 after the first), and two antenna rounds left no
+antenna net. The stage took 5,059 s on 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup slow (ns)
+     - TNS (ns)
+     - Hold fast (ns)
+     - Slew, load and fanout violators
+   * - P5, routed and extracted
+     - -1.241
+     - -6.332
+     - -0.039
+     - 175
+   * - repair, on P5's routes
+     - -0.275
+     - not kept
+     - +0.050
+     -
+   * - routed again and extracted
+     - -4.131
+     - -4.443
+     - +0.043
+     - 40
+
+Hold, the antenna net and most slews are closed, but one collector path got
+worse. ``_31566_`` (``a22oi_1``, in the collector's output multiplexer) sits
+at y 604.8 um and its load ``_31567_`` at y 797.6 um, 193 um apart on either
+side of an SRAM row of the east bank column. The route runs round the SRAMs
+and loads the gate with 0.279 pF (slew 3.58 ns, 2.83 ns of delay), while its
+Steiner estimate is about 0.03 pF, so neither the route step's repair nor the
+ECO's electrical repair on estimates saw it.
+
+.. code-block:: text
+
+     2    0.279    3.578    2.831   11.061 ^ _31566_/Y (sg13g2_a22oi_1)
+     1    0.004    0.480    0.722   11.783 v _31567_/Y (sg13g2_a21oi_1)
+   ...
+                                    -4.131   slack (VIOLATED)
+
+P5E sign-off
+============
+
+``signoff run signoff/pi0_veto.toml -j 8`` on P5E gave ``SIGNOFF FAIL``
+with 21 checks passed. DRC (2,405 s), LVS, routing, antennas, the grid,
+placement, macros, parasitics, corners, crossings, constraints, exceptions
+and the SDC pass, and ``levels`` finds the tile's own run (T6) on the same
+GDS and RTL.
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 498 s
+           fail macros: 2 of 2776 macro inputs differ from the synthesised netlist:
+           u_feeder.u_gain1.u_macro/A_CLK, u_feeder.u_gain0.u_macro/A_CLK
+   FAIL  gatesim      12 of 24 items passed, 466 s
+           fail final/test=workload,seed=1: ... expected ... energy 430 ..., got ... energy 852 ...
+
+The synthesized netlist passes every bench run and the final one fails every
+run from its first record, with wrong calibrated energies. Tracing the two
+gain SRAMs' clock pins back through buffers ends at the collector's slot
+clock gates (``u_collector.g_slot[1].u_gate.u_cell`` and ``g_slot[0]``),
+while the other ten SRAMs reach ``clk``. The clock step taps each SRAM on
+the tree net nearest in arrival and distance, and had picked gated branches.
+It now takes only nets that the pin's own clock reaches through buffers, and
+stops with an error when there is none. Rebuilt to the tree (4 threads),
+all twelve pins trace back to ``clk`` and the tree's figures are unchanged
+(setup +0.051 ns, hold +0.050 ns). Power and IR drop could not run, since
+they simulate the workload on the final netlist, and the current-density
+check has no currents to read.
+
+The other failures are the timing described above (setup -4.839 ns with
+maximum RC, 11 endpoints), 27 slew and 30 load pins over their limits, one
+clock pin at 164 ps against 150 ps at the typical corner, the removal check
+of ``rst_n`` in shift mode (-0.019 ns at fast), three collector registers
+that the RTL check left undecided, and the record check, since
+``runs/signoff.csv`` has no row for the top. Four reserved output bits
+(``out_data[41:38]``) failed the structure check as constant outputs. The
+interface gives them as 0, so they are now allowed, and ``signoff --only
+structure`` passes.
+
+The project's own checks on P5E's final netlist pass: the scan shift through
+all twelve chains, the four-state reset (9 items), TopMetal2 (no shape) and
+flat timing. Flat timing over the top's and the tiles' netlists and SPEF
+reads the same worst slacks as the top's own final report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, flat (ns)
+     - Setup, top's report (ns)
+     - Hold, flat (ns)
+     - Into the tiles, setup / hold (ns)
+     - Out of the tiles, setup / hold (ns)
+   * - slow
+     - -4.131 (TNS -4.265)
+     - -4.131 (TNS -4.443)
+     - +0.058
+     - +1.416 / +1.022
+     - +1.677 / +0.256
+   * - fast
+     - +2.151
+     - +2.174
+     - +0.043
+     - +3.254 / +0.293
+     - +2.886 / +0.094
+
+Sign-off reads -4.839 ns, because it times the slow corner with the RC
+extraction scaled by 1.12.

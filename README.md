@@ -11,70 +11,82 @@ the collector.
 
 ![routed pair_tile](runs/pair_tile_route.png)
 
-The routed and signed-off `pair_tile` above (run T4, rebuilt as T5) is
-1179.8 x 480.1 um. The top, 4233.6 x 1058.4 um with the tiles at both ends
-of the SRAM spine, is shown below after its clock tree (run P4).
+The routed and signed-off `pair_tile` above (run T4, rebuilt as T5 and T6)
+is 1179.8 x 480.1 um. The top, 4233.6 x 1058.4 um with the tiles at both
+ends of the SRAM spine, is shown below routed (run P5E).
 
-![pi0_veto after the clock tree](runs/pi0_veto_cts.png)
+![routed pi0_veto](runs/pi0_veto_route.png)
 
 ## Status
 
 Figures come from the commits and runs named in the table; runs are
 described in [runs/README.rst](runs/README.rst). The RTL is frozen at commit
 6671655 (see the specification, section RTL freeze). `pair_tile` is signed
-off: `SIGNOFF PASS` in runs T4 and T5, and T5 was rebuilt from a clean clone
-of c1ae26e with the same netlist and views as T4. The design as a whole is
-**not signed off**. In run P5 the top is routed with no overflow and no
-router violation after narrowing the bank channels, but with extracted
-parasitics it misses setup by 1.241 ns and hold by 0.039 ns, its final step
-was run by hand because the log check stops on 476 router warnings about
-off-grid SRAM pins, its GDS merge fails on four empty SRAM kit cells, and its
-full `signoff` run has not been made.
+off: `SIGNOFF PASS` in runs T4, T5 and T6 (T6 with the GDS written without
+timestamps, 01284a2). The design as a whole is **not signed off**. The top
+was routed (P5), taken through the ECO stage and routed again (P5E, flow of
+369a71c), and judged by a full `signoff` run, which fails (see below). Its
+worst fault is in the flow, not the RTL: the clock tree step had fed the two
+gain SRAMs from gated branches of the collector, so the final netlist reads
+wrong gains. The fix (00f9a5a) is checked at the clock tree but not routed
+yet, so every top figure after the tree still comes from the faulty tree.
 
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Window period | at most 72 cycles | 72 | bench `workload`, `one_sector`, `stalls`, commit 08774d6 |
 | Window latency | at most 160 cycles | 150 (`workload`); 216 after a 130-cluster one-sector window, exempt as the interface states (design review CR-2, open) | bench, commit 08774d6 |
 | Coverage | lines and branches at least 90% | lines 100%, branches 99.2% | `signoff --only coverage`, commit 08774d6 |
-| Tile setup, slow corner | WNS >= 0 | +0.675 ns (signoff, extracted) | runs T4 and T5 |
-| Tile hold, both corners | >= 0 | +0.084 ns (signoff) | runs T4 and T5 |
+| Tile setup, slow corner | WNS >= 0 | +0.675 ns (signoff, extracted) | runs T4 to T6 |
+| Tile hold, both corners | >= 0 | +0.084 ns (signoff) | runs T4 to T6 |
 | Register-file read slack (tile) | >= 0 | +2.339 ns routed | run T4 |
 | Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | tile synthesis, c222a9f |
 | Tile utilization | 50% | 50.1% after routing | run T4 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run T5, [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
-| Top setup, slow corner | WNS >= 0 | +0.051 ns after the clock tree, -1.241 ns routed and extracted (open) | run P5 |
-| Top hold, fast corner | >= 0 | +0.050 ns after the clock tree, -0.039 ns routed and extracted (open) | run P5 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run T6, [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
+| Top setup, slow corner | WNS >= 0 | -4.839 ns (signoff, max RC), -4.131 ns (flow and flat timing), 11 endpoints (open) | run P5E |
+| Top hold, fast corner | >= 0 | +0.043 ns functional; removal -0.019 ns on `rst_n` in shift mode (open) | run P5E, signoff |
+| Top slew and load | Liberty and SDC limits | 27 slew and 30 load pins over (open) | run P5E, signoff |
 | Top utilization | 52% | 51.7% at the floorplan | runs P4, P5 |
-| Channels between tiles | at most 30 um | 22.7 um | runs P4, P5 |
+| Channels between tiles | at most 30 um | 22.68 um | `check-floorplan`, run P5 |
 | Outline | 4:1 strip | 4233.60 x 1058.40 um (4.0:1) | runs P4, P5 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.094% (T3); top not run | run T3 |
-| Top sign-off | SIGNOFF PASS | not run beyond lock, design, bench, coverage, mutants and `--early` | CI |
+| Top DRC, LVS, routing, antennas | clean | all pass (DRC without the density rules, tiles and SRAMs as black boxes) | run P5E, signoff |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.094% (T3); top not measured, its workload fails on the final netlist | runs T3, P5E |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, 10 fail (gatesim, equiv, rtl, power, ir, slack, clocks, electrical, record, and structure, which passes since 4ff6745) | run P5E, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
 
 What is closed: the specification, interface reference and design review;
 the reference model; the RTL of both levels, frozen; the twelve-run
 self-checking bench with coverage and mutants; constraints by level and mode;
 the tile through GDS to `SIGNOFF PASS`, reproduced from a clean clone; the
-top's clock tree at both corners; the project's own checks, each with a
-failing case, run on the tile (current density, TopMetal2, four-state reset,
-scan shift, register-file targets); `make signoff` and `make handoff`.
+top routed, through its ECO stage, to GDS, with no router violation or
+antenna net; the project's own checks, each with a failing case. On the top
+(P5E) the twelve-chain scan shift, the four-state reset, TopMetal2 and the
+floorplan and channel checks pass, and the flat timing check reads the same
+worst setup (-4.131 ns) and hold (+0.043 ns) as the top's own run, with
++1.416 ns into the tiles and +1.677 ns out of them at the slow corner.
+`make signoff` and `make handoff` exist.
 
 What is open, each also in [signoff/pending](signoff/pending):
 
-- The top's closure. P4's global route kept 332 overflows on nets that
-  cannot cross the SRAM columns below Metal5. The committed floorplan (P5)
-  narrows the bank channels and gives the feeder band 60 um more, and routes
-  with no overflow and no router violation, but routed and extracted it
-  misses setup by 1.241 ns and hold by 0.039 ns, one net keeps an antenna
-  violation, and the ECO stage is not written
-  ([runs/top_route.rst](runs/top_route.rst)).
-- The log check stops the top's route stage on 476 DRT-0418 warnings
-  (SRAM pins off the routing grid), so P5's final step was run by hand, and
-  the GDS merge stops on four empty SRAM kit cells. The top's full `signoff` run, the flat timing, the top's scan shift,
-  current-density and four-state reset checks on its final netlist, and a
-  clean-clone `make signoff` of the top have not been run.
+- The gain SRAMs' clock (P5E's tree, fixed in 00f9a5a and not yet routed).
+  It fails the top's gate-level bench runs, equivalence and the RTL check on
+  `u_feeder.u_gain0/u_gain1` `A_CLK`, and so power, IR drop and the
+  current-density check, which need the workload to pass on the final
+  netlist.
+- The top's timing after routing. A collector multiplexer gate
+  (`_31566_`, `a22oi_1`) drives a net that routes round an SRAM row, 0.279 pF
+  for a 193 um distance, and misses setup by 4.1 ns. The ECO stage repairs
+  slews on Steiner estimates, which do not see such detours
+  ([runs/top_eco.rst](runs/top_eco.rst)). 27 slew and 30 load pins are over
+  their limits, one clock pin's slew is 164 ps at the typical corner against
+  150 ps, and `rst_n`'s removal check in shift mode misses by 0.019 ns.
+- The RTL check leaves three collector registers undecided.
+- `runs/signoff.csv` holds no figures of the top, so sign-off's record check
+  fails. They are to be recorded from a run whose timing and function pass,
+  not from P5E.
 - Collector faults CR-2 (a backlog kept while every window fills one sector)
   and CR-3 (a period slip after a one-sector window of more than 130
   clusters), from the design review.
+- A clean-clone `make signoff` of the top has not been run; its tile part
+  was run in a clean clone and passed.
 
 ## Tools
 
