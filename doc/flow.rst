@@ -407,7 +407,10 @@ with the tiles balanced by the insertion delay of their timing views. It then
 takes the median arrival at its standard-cell registers and drives each SRAM's clock
 pin through a separate buffer, placed just outside the pin halo. The buffer
 is fed from the tree net whose arrival lies closest to 0.8 ns ahead of that
-median, with a small weight on distance. The early clock covers the SRAM
+median, with a small weight on distance, and only from nets that the pin's
+own clock reaches through buffers. A branch behind a clock gate would clock
+the SRAM only while that gate is open, which in run P5E fed the two gain
+SRAMs from the collector's slot gates. The early clock covers the SRAM
 input hold with few delay cells. The builder's obstruction avoidance is
 turned off in the top. With it, the builder treated the SRAM halos and tile
 columns as one block and put 115 of 424 leaf buffers at the north edge, up to
