@@ -165,6 +165,28 @@ standard-cell area of the level without macros and fill.
      - 0 (router), 0 antenna nets
      - see sign-off
      - final step 5,059 s (6 threads)
+   * - E2
+     - ``pi0_veto``
+     - P5E's ECO with a strong buffer at each driver over the limits on P5's routes (not committed)
+     - ECO, routed again, extracted
+     - -18.886
+     - -36.879
+     - -0.052 (fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - final step about 110 min (6 threads)
+   * - P7
+     - ``pi0_veto``
+     - 00f9a5a, SRAM clock taps on ungated branches
+     - detailed route, running at the time of writing
+     - +0.051 after the tree, -0.562 after global-route repair
+     - not kept
+     - +0.050 after the tree, +0.017 after repair (fast)
+     - 0
+     - not run
+     - not recorded
+     - tree 144 s (6 threads)
    * - B1
      - bench
      - cae67b6, then 06ebb72

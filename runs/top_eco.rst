@@ -202,3 +202,40 @@ reads the same worst slacks as the top's own final report.
 
 Sign-off reads -4.839 ns, because it times the slow corner with the RC
 extraction scaled by 1.12.
+
+Run E2, buffering the detoured nets
+===================================
+
+E2 tried to give the ECO stage the nets that its Steiner estimates miss. On
+P5's extracted routes it took every driver of a net over the slew or load
+limit (68) and put an ``sg13g2_buf_8`` beside it, before the same repairs and
+the same fresh route as P5E. The route was clean (no violation, three antenna
+rounds), but the new routes sent other nets of the collector's output
+multiplexer round the SRAM rows, and the slow corner read -18.886 ns
+(TNS -36.879 ns), with hold -0.052 ns at fast.
+
+.. code-block:: text
+
+     2    0.303    5.852    4.488   10.368 ^ _31572_/Y (sg13g2_a221oi_1)
+     1    0.397    5.085    4.003   15.322 ^ _31720_/Y (sg13g2_a22oi_1)
+     1    0.277    3.431    5.021   20.343 v _31721_/Y (sg13g2_nand2_1)
+     1    0.310    4.117    4.561   24.903 ^ _31735_/Y (sg13g2_a22oi_1)
+
+Every fresh route detours a different set of these nets, so buffering the
+ones that detoured last time does not converge. The cause lies in the
+placement: cells of the collector's output multiplexer sit in the east bank
+column on both sides of an SRAM row, and their nets must go round the SRAMs.
+The change was not committed. The next step is to keep the collector's cells
+in the centre column (a placement region, or a blockage of the bank columns
+to cells other than the banks' own) and route again, which needs the route
+and final stages.
+
+Run P7
+======
+
+P7 builds the committed flow with the clock fix (00f9a5a) from the tree on:
+the tree gives setup +0.051 ns and hold +0.050 ns at 6 threads, as in P5,
+and global routing gives -1.409 ns before repair and -0.562 ns after it
+(hold +0.017 ns at fast), against -1.695 and -0.264 ns in P5. Its detailed
+routing was still running when these records were written, and it has no
+final or sign-off figures.

@@ -74,7 +74,10 @@ What is open, each also in [signoff/pending](signoff/pending):
 - The top's timing after routing. A collector multiplexer gate
   (`_31566_`, `a22oi_1`) drives a net that routes round an SRAM row, 0.279 pF
   for a 193 um distance, and misses setup by 4.1 ns. The ECO stage repairs
-  slews on Steiner estimates, which do not see such detours
+  slews on Steiner estimates, which do not see such detours, and buffering
+  the detoured drivers (run E2) only sent other nets round the SRAMs
+  (-18.9 ns). The collector's cells must be kept out of the bank columns,
+  which is the next placement change
   ([runs/top_eco.rst](runs/top_eco.rst)). 27 slew and 30 load pins are over
   their limits, one clock pin's slew is 164 ps at the typical corner against
   150 ps, and `rst_n`'s removal check in shift mode misses by 0.019 ns.
