@@ -58,7 +58,7 @@ Stages
        parasitics re-estimated, clock gates never cloned, then the timing and
        skew reports
    * - ``route``
-     - ``flow/steps/route.tcl``
+     - ``flow/steps/route.tcl``, with ``flow/steps/detail_route.tcl``
      - ``6_route.odb``, ``reports/route.*``
      - diodes at the input ports and at the hardened blocks' pins and the gates
        that they drive, global route with the level's layer adjustments,
@@ -178,9 +178,9 @@ A stage whose output file is missing is run again too.
    * - ``cts``
      - the step, the level's ``clock.tcl``
    * - ``route``
-     - the step
+     - the step, ``flow/steps/detail_route.tcl``
    * - ``final``
-     - the step, the level's ``eco.tcl``
+     - the step, ``flow/steps/detail_route.tcl``, the level's ``eco.tcl``
    * - ``gds``
      - ``flow/steps/gds.py``
    * - ``abstract``

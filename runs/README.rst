@@ -162,9 +162,9 @@ standard-cell area of the level without macros and fill.
      - -4.443
      - +0.043 (fast)
      - 0
-     - 0 (router), 0 antenna nets
-     - see sign-off
-     - final step 5,059 s (6 threads)
+     - 0 (router and sign-off DRC), 0 antenna nets
+     - 597,620 (sign-off, with ECO buffers)
+     - final step 5,059 s (6 threads), sign-off about 45 min (8 jobs)
    * - E2
      - ``pi0_veto``
      - P5E's ECO with a strong buffer at each driver over the limits on P5's routes (not committed)
@@ -179,7 +179,7 @@ standard-cell area of the level without macros and fill.
    * - P7
      - ``pi0_veto``
      - 00f9a5a, SRAM clock taps on ungated branches
-     - detailed route, running at the time of writing
+     - detailed route, cut short by the end of the session
      - +0.051 after the tree, -0.562 after global-route repair
      - not kept
      - +0.050 after the tree, +0.017 after repair (fast)

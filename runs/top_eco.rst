@@ -236,6 +236,6 @@ Run P7
 P7 builds the committed flow with the clock fix (00f9a5a) from the tree on:
 the tree gives setup +0.051 ns and hold +0.050 ns at 6 threads, as in P5,
 and global routing gives -1.409 ns before repair and -0.562 ns after it
-(hold +0.017 ns at fast), against -1.695 and -0.264 ns in P5. Its detailed
-routing was still running when these records were written, and it has no
-final or sign-off figures.
+(hold +0.017 ns at fast), against -1.695 and -0.264 ns in P5, with no
+overflow. Its detailed routing was cut short by the end of the session, so it
+has no routed, final or sign-off figures.

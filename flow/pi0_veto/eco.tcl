@@ -57,18 +57,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/eco.cong
 repair_antennas $antenna_cell -iterations 5
 check_placement -verbose
 
-# detailed route and antennas
-suppress_message DRT 349
-set route_args [list -output_drc $reports/eco.drc.rpt -output_maze $build/eco.maze.log -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < $antenna_iterations} {
-    repair_antennas $antenna_cell
-    detailed_route {*}$route_args
-    incr round
-}
-check_antennas -report_file $reports/eco.antennas.txt
-puts "eco: [detailed_route_num_drvs] routing violations after $round antenna rounds"
+# detailed route and antennas, as in the route stage
+source flow/steps/detail_route.tcl
+route_in_detail eco
 
 filler_placement $fill_cells
 global_connect

@@ -82,20 +82,9 @@ report_placed_timing $reports/route
 repair_antennas $antenna_cell -iterations 5
 check_placement -verbose
 
-# detailed route, then antennas again until none are left
-# The router skips the technology LEF's LEF58 cut enclosure rules, which the kit's DRC deck checks.
-suppress_message DRT 349
-set route_args [list -output_drc $reports/route.drc.rpt -output_maze $build/route.maze.log -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < $antenna_iterations} {
-    repair_antennas $antenna_cell
-    detailed_route {*}$route_args
-    incr round
-}
-check_antennas -report_file $reports/route.antennas.txt
-set violations [detailed_route_num_drvs]
-puts "route: $violations routing violations after $round antenna rounds"
+# detailed route, then antennas
+source flow/steps/detail_route.tcl
+set violations [route_in_detail route]
 
 # fill, then the supplies of every new cell
 filler_placement $fill_cells

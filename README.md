@@ -45,7 +45,7 @@ yet, so every top figure after the tree still comes from the faulty tree.
 | Top setup, slow corner | WNS >= 0 | -4.839 ns (signoff, max RC), -4.131 ns (flow and flat timing), 11 endpoints (open) | run P5E |
 | Top hold, fast corner | >= 0 | +0.043 ns functional; removal -0.019 ns on `rst_n` in shift mode (open) | run P5E, signoff |
 | Top slew and load | Liberty and SDC limits | 27 slew and 30 load pins over (open) | run P5E, signoff |
-| Top utilization | 52% | 51.7% at the floorplan | runs P4, P5 |
+| Top utilization | 52% | 51.7% at the floorplan (synthesized cells over the core less tiles and halos); the floorplan check counts 46.3% with repair buffers over 1,108,574 um2 free of macros and keep-outs, and the two counts are not reconciled | runs P4, P5, `check-floorplan` on P5 |
 | Channels between tiles | at most 30 um | 22.68 um | `check-floorplan`, run P5 |
 | Outline | 4:1 strip | 4233.60 x 1058.40 um (4.0:1) | runs P4, P5 |
 | Top DRC, LVS, routing, antennas | clean | all pass (DRC without the density rules, tiles and SRAMs as black boxes) | run P5E, signoff |
@@ -89,7 +89,27 @@ What is open, each also in [signoff/pending](signoff/pending):
   and CR-3 (a period slip after a one-sector window of more than 130
   clusters), from the design review.
 - A clean-clone `make signoff` of the top has not been run; its tile part
-  was run in a clean clone and passed.
+  was run in a clean clone and passed. Run P7, the committed flow rebuilt
+  from the clock tree with the SRAM clock fix, was cut short in detailed
+  routing by the end of the session. The top's hand-off views (its own LEF,
+  Liberty per corner and the handoff folder, `make LEVEL=pi0_veto handoff`)
+  have not been built; its GDS, netlist and SPEF exist from P5E.
+
+Noticed and left as they are:
+
+- The SRAM clock pins arrive 0.47 to 0.64 ns ahead of the register leaves
+  (P7's tree), short of the 0.8 ns aimed at.
+- The flat timing check reports slacks and holds them to no limit.
+- `THREADS` is in no stage key, so a stage built at another thread count is
+  not run again.
+- The log check takes RSZ-0062 (setup repair short of its margin) as
+  harmless, so a stage with negative slack still passes it.
+- The four-state reset check judges `out_valid` and `flag_valid` only
+  through their values after reset.
+- Sign-off's DRC ran without the density rules, and its DRC and LVS treat
+  the tiles and SRAMs as black boxes (the tile passes its own).
+- The ECO stage suppresses STA-1651 while it reads the routed parasitics
+  back onto nets that its buffers have split.
 
 ## Tools
 
