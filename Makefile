@@ -40,8 +40,8 @@ FLOORPLAN_KEY := $(call key,flow/steps/floorplan.tcl $(call LEVEL_FILES,setup) $
 PDN_KEY := $(call key,flow/steps/pdn.tcl $(call LEVEL_FILES,pdn),$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,flow/steps/place.tcl $(SDC),$(PDN_KEY))
 CTS_KEY := $(call key,flow/steps/cts.tcl $(call LEVEL_FILES,clock),$(PLACE_KEY))
-ROUTE_KEY := $(call key,flow/steps/route.tcl flow/steps/detail_route.tcl,$(CTS_KEY))
-FINAL_KEY := $(call key,flow/steps/final.tcl flow/steps/detail_route.tcl $(call LEVEL_FILES,eco),$(ROUTE_KEY))
+ROUTE_KEY := $(call key,flow/steps/route.tcl flow/steps/global_repair.tcl flow/steps/detail_route.tcl,$(CTS_KEY))
+FINAL_KEY := $(call key,flow/steps/final.tcl flow/steps/global_repair.tcl flow/steps/detail_route.tcl $(call LEVEL_FILES,eco),$(ROUTE_KEY))
 GDS_KEY := $(call key,flow/steps/gds.py,$(FINAL_KEY))
 
 # views come from the final database once it is current, else from the placement

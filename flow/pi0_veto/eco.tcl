@@ -29,6 +29,11 @@ suppress_message STA 1651
 read_routed_parasitics
 unsuppress_message STA 1651
 
+# Shift mode times the removal of rst_n at the reset synchronizer, whose release the functional
+# constraints leave untimed (run P5E: -0.019 ns at fast), so the hold repair here and on the new global
+# routes sees those checks with the functional exception taken off.
+unset_path_exceptions -hold -from [get_ports rst_n]
+
 # sizing only on the routed design, hold buffers as after the tree
 hold_test_controls 0
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -verbose
@@ -54,6 +59,16 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/eco.congestion.rpt -verbose -allow_congestion
+
+# The new global routes take their own detours round the SRAM rows, which neither the Steiner
+# estimates nor the old routes showed (run P5E: a collector net rerouted round an SRAM row carried
+# 0.279 pF and missed setup by 4.1 ns), so slew, load and timing are repaired on them too.
+estimate_parasitics -global_routing
+release_test_controls
+repair_design -verbose
+source flow/steps/global_repair.tcl
+repair_on_global_routes eco -allow_congestion
+
 repair_antennas $antenna_cell -iterations 5
 check_placement -verbose
 

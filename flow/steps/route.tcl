@@ -62,21 +62,10 @@ if {[info exists route_allow_congestion] && $route_allow_congestion} {
     set congestion -allow_congestion
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/route.congestion.rpt -verbose {*}$congestion
-hold_test_controls 0
-estimate_parasitics -global_routing
-report_corner_timing $reports/route_global $repair_corners
 
-# repair with global-route parasitics, setup held to the functional mode as after the tree
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
-release_test_controls
-repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt {*}$congestion
-hold_test_controls 0
-estimate_parasitics -global_routing
-report_corner_timing $reports/route $repair_corners
-report_placed_timing $reports/route
+# repair with global-route parasitics
+source flow/steps/global_repair.tcl
+repair_on_global_routes route $congestion
 
 # antennas seen by global route
 repair_antennas $antenna_cell -iterations 5
