@@ -14,6 +14,113 @@ report_corner_timing $reports/eco_routed $repair_corners
 report_placed_timing $reports/eco_routed
 remove_fillers
 
+# The collector's output multiplexer joins flag registers in the bank channels with others in the
+# feeder band, and the placer left part of it inside the bank columns, where a net between the two
+# runs round an upper bank (out_data[45] missed setup by 4.1 ns in run P5E and by 8.3 ns at the global
+# routes of run P8 on such nets). Its gates there move to the edge of the spine's middle column at the
+# same height, from where every band is reached along its length; the legalizer and the repairs below
+# take them from there.
+proc is_sequential {master} {
+    if {[$master isBlock]} {
+        return 1
+    }
+    return [regexp {dff|sdf|lgcp|dll|dlh|antenna|fill|decap|tie} [$master getName]]
+}
+
+# gates whose every load lies in the cone of the given registers
+proc exclusive_fanin {registers} {
+    set members [dict create]
+    foreach inst $registers {
+        dict set members [$inst getName] 1
+    }
+    set queue $registers
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach source [$net getITerms] {
+                if {![$source isOutputSignal]} continue
+                set gate [$source getInst]
+                if {[dict exists $members [$gate getName]] || [is_sequential [$gate getMaster]]} continue
+                set exclusive 1
+                foreach output [$gate getITerms] {
+                    if {![$output isOutputSignal]} continue
+                    set out_net [$output getNet]
+                    if {$out_net eq "NULL"} continue
+                    if {[llength [$out_net getBTerms]]} {
+                        set exclusive 0
+                        break
+                    }
+                    foreach load [$out_net getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                            set exclusive 0
+                            break
+                        }
+                    }
+                    if {!$exclusive} break
+                }
+                if {$exclusive} {
+                    dict set members [$gate getName] 1
+                    lappend queue $gate
+                }
+            }
+        }
+    }
+    set gates {}
+    foreach inst $registers {
+        dict unset members [$inst getName]
+    }
+    foreach name [dict keys $members] {
+        lappend gates [[ord::get_db_block] findInst $name]
+    }
+    return $gates
+}
+
+proc move_to_middle_column {pattern halo} {
+    set block [ord::get_db_block]
+    set registers {}
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend registers $inst
+        }
+        if {[string match *u_list* [$inst getName]] && [[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend columns [list [$box xMin] [$box xMax]]
+        }
+    }
+    if {![llength $registers] || ![llength $columns]} {
+        error "eco: no registers match $pattern, or no bank column"
+    }
+    set core [$block getCoreArea]
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set halo [ord::microns_to_dbu $halo]
+    set gates [exclusive_fanin $registers]
+    set moved 0
+    set distance 0
+    foreach gate $gates {
+        set box [$gate getBBox]
+        set x [$box xMin]
+        set width [expr {[$box xMax] - $x}]
+        foreach span [lsort -unique $columns] {
+            lassign $span x0 x1
+            if {$x + $width <= $x0 - $halo || $x >= $x1 + $halo} continue
+            set target [expr {$x0 + $x1 < 2 * $middle ? $x1 + $halo : $x0 - $halo - $width}]
+            $gate setLocation $target [$box yMin]
+            $gate setPlacementStatus PLACED
+            incr moved
+            incr distance [expr {abs($target - $x)}]
+            break
+        }
+    }
+    puts "eco: [llength $gates] gates in the fan-in of $pattern, $moved moved from the bank columns by\
+        [format %.0f [ord::dbu_to_microns $distance]] um in all"
+    return $moved
+}
+move_to_middle_column {u_collector.out_data*} $sram_halo
+
 # The resizer builds no buffer tree on a routed net (RSZ-0074), so slew and load are repaired on
 # Steiner estimates, and the extracted parasitics are read back for timing. In run P5 the nets over
 # 0.1 pF came out of detailed routing 18% longer than their global routes at the median and 70%
