@@ -239,3 +239,33 @@ and global routing gives -1.409 ns before repair and -0.562 ns after it
 (hold +0.017 ns at fast), against -1.695 and -0.264 ns in P5, with no
 overflow. Its detailed routing was cut short by the end of the session, so it
 has no routed, final or sign-off figures.
+
+Placement experiments N1 to N3 and C1
+=====================================
+
+These were judged at placement, by the signal nets whose cells lie above and
+below an SRAM row inside the row's span, so that their wire must run round
+the row. The counts of N1 and N2 come from a first form of that count; its
+committed form is ``scripts/row_crossings.py``, which gives 252 such nets
+for P5's (and P7's) placement where the first form gave 260. None of the
+changes below was committed.
+
+- N1 moved the north pair of banks up by 72 um, so that their channel lay
+  27 um below the middle of the north tiles' load pins rather than 99 um,
+  the outline unchanged. The band between the pairs then opened to 70 um and
+  took cells that joined both pairs' channels: 588 nets across a row.
+- N2 was N1 with that band blocked: 295 nets, and the placer stopped with
+  GPL-0302, since the spine lost the free area of the feeder band above the
+  banks.
+- N3 ordered the top's scan chains row by row instead of column by column.
+  The chains of P5 already had no hop across a row (0 of 4,638, 82,970 um in
+  all, by the same script), and the count was unchanged.
+- C1 blocked the corners beside the north tiles, between the feeder SRAMs
+  and the tile columns above the north banks: 271 nets across a row, and
+  GPL-0302 again.
+
+So the crossings are not a matter of the pair positions or the chains. They
+are gates of the collector's output multiplexer and of the crossbar's write
+data that serve two bands of one bank column, and the two things that matter
+for timing are the clock tree and the collector's multiplexer, both changed
+in P8.
