@@ -173,6 +173,10 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/eco.cong
 estimate_parasitics -global_routing
 release_test_controls
 repair_design -verbose
+# Detailed routing moved hold at the fast corner by up to 0.106 ns from these global routes (run E3:
+# tile to collector flags, +0.048 ns at global route and -0.058 ns extracted), so hold is repaired
+# here to a margin that covers it.
+set hold_margin 0.15
 source flow/steps/global_repair.tcl
 repair_on_global_routes eco -allow_congestion
 
