@@ -269,3 +269,90 @@ are gates of the collector's output multiplexer and of the crossbar's write
 data that serve two bands of one bank column, and the two things that matter
 for timing are the clock tree and the collector's multiplexer, both changed
 in P8.
+
+Run P8, route stage
+===================
+
+P8 rebuilds the top from synthesis with the flow of b636b29: the clock fix of
+00f9a5a, the tree split at the SRAM rows, and the shared repair on
+global-route parasitics. Its placement is P7's, bit for bit. The split gave 76
+tree nets a second buffer; by ``scripts/row_crossings.py`` the tree nets with
+their driver in a row's span and sinks beyond it went from 29 (P7's tree) to
+2, both ending within 75 um of the row's end towards the middle. After the
+tree, setup was +0.024 ns and hold +0.051 ns at fast.
+
+The route stage (5,754 s on 6 threads) read -2.694 ns at its global routes
+and -8.273 ns after the repair and the incremental route, all of it one path
+into ``u_collector.out_data[45]``: gates of the collector's output
+multiplexer in the north channel of sector 3 (y 578 to 608 um) and in the
+feeder band (y 798 um) on either side of ``u_list3_1``, whose nets carried
+0.185 to 0.238 pF. The next worst endpoint was at -0.007 ns. Global routing
+had no overflow (Metal2 32%, Metal3 36%, Metal4 12%, Metal5 17%), and
+detailed routing ended with no violation after three antenna rounds.
+
+Run M1, the multiplexer moved to the middle column
+==================================================
+
+M1 took P8's tree and moved the gates whose every load lies in the fan-in of
+``u_collector.out_data`` and that sat inside a bank column's span (396 of 835)
+to the edge of the spine's middle column at the same height, then ran the
+route stage's global route and repair. The legalizer moved cells by at most
+50 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - P8
+     - M1
+   * - before repair, setup slow (ns)
+     - -2.694
+     - -0.554
+   * - after repair and incremental route, setup slow (ns)
+     - -8.273
+     - -0.030
+   * - hold fast (ns)
+     - +0.050
+     - +0.042
+
+The move went into the ECO stage (86e8d1b), which routes every net again,
+since P8's route stage had ended by then.
+
+Run E3, the new ECO stage on P5
+===============================
+
+E3 took P5's routed database through the ECO stage of b636b29 (repair on the
+ECO's own global routes, the removal of ``rst_n`` timed, no multiplexer move)
+on 4 threads. The electrical repair on Steiner estimates inserted 120 buffers;
+the ECO's global routes read -1.311 ns, repair brought them to -0.150 ns, and
+routing ended with no violation after two antenna rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup slow (ns)
+     - Hold fast (ns)
+   * - P5, routed and extracted
+     - -1.241
+     - -0.039
+   * - repairs on P5's routes
+     - -0.275
+     - +0.050
+   * - the ECO's global routes
+     - -1.311
+     - -0.038
+   * - repair on them
+     - -0.150
+     - +0.048
+   * - routed again and extracted
+     - -1.152 (TNS -1.194)
+     - -0.058
+
+The worst setup path is the same multiplexer (``_31594_`` on 0.246 pF), and
+the worst hold path runs from ``u_tile2/flag_bits[4]`` into
+``u_collector.g_slot[2].flags[36]``. The removal check of ``rst_n`` at the
+synchronizer reads +0.182 ns. Eight pins were over the slew limit and six over
+the load limit in the flow's view. Against P5E (-4.131 ns) the repair on the
+new global routes gained 3 ns; the hold drift of 0.106 ns from global to
+detailed routing led to a hold margin of 0.15 ns for that repair (f3b41a1).
