@@ -18,8 +18,8 @@ remove_fillers
 # feeder band, and the placer left part of it inside the bank columns, where a net between the two
 # runs round an upper bank (out_data[45] missed setup by 4.1 ns in run P5E and by 8.3 ns at the global
 # routes of run P8 on such nets). Its gates there move to the edge of the spine's middle column at the
-# same height, from where every band is reached along its length; the legalizer and the repairs below
-# take them from there.
+# same height, from where every band is reached along its length; the legalizer and the repairs on
+# the new global routes take them from there.
 proc is_sequential {master} {
     if {[$master isBlock]} {
         return 1
@@ -119,7 +119,6 @@ proc move_to_middle_column {pattern halo} {
         [format %.0f [ord::dbu_to_microns $distance]] um in all"
     return $moved
 }
-move_to_middle_column {u_collector.out_data*} $sram_halo
 
 # The resizer builds no buffer tree on a routed net (RSZ-0074), so slew and load are repaired on
 # Steiner estimates, and the extracted parasitics are read back for timing. In run P5 the nets over
@@ -146,6 +145,12 @@ hold_test_controls 0
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -verbose
 release_test_controls
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# The multiplexer moves after the repairs on the old routes: moved first, its new long nets took 177
+# buffers from the repair on Steiner estimates, and the global routes of that placement read
+# -14.690 ns (run P8, first final stage); moved on the tree's placement and repaired on global routes
+# alone, it read -0.030 ns (run M1).
+move_to_middle_column {u_collector.out_data*} $sram_halo
 detailed_placement
 check_placement -verbose
 hold_test_controls 0
@@ -169,14 +174,13 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/eco.cong
 
 # The new global routes take their own detours round the SRAM rows, which neither the Steiner
 # estimates nor the old routes showed (run P5E: a collector net rerouted round an SRAM row carried
-# 0.279 pF and missed setup by 4.1 ns), so slew, load and timing are repaired on them too.
-estimate_parasitics -global_routing
-release_test_controls
-repair_design -verbose
+# 0.279 pF and missed setup by 4.1 ns), so timing is repaired on them too. Slew and load are not:
+# the buffers that repair_design put on these routes landed where the legalizer could not place
+# them (13 of them, DPL-0036, run P8, second final stage).
 # Detailed routing moved hold at the fast corner by up to 0.106 ns from these global routes (run E3:
-# tile to collector flags, +0.048 ns at global route and -0.058 ns extracted), so hold is repaired
-# here to a margin that covers it.
-set hold_margin 0.15
+# tile to collector flags, +0.048 ns at global route and -0.058 ns extracted). A margin of 0.15 ns
+# found 1,579 endpoints to buffer (run P8, first final stage), so hold is repaired here to 0.08 ns.
+set hold_margin 0.08
 source flow/steps/global_repair.tcl
 repair_on_global_routes eco -allow_congestion
 
