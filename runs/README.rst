@@ -187,6 +187,50 @@ standard-cell area of the level without macros and fill.
      - not run
      - not recorded
      - tree 144 s (6 threads)
+   * - T7
+     - ``pair_tile``
+     - b636b29 flow (route and final stages run again)
+     - routed, GDS, views
+     - as T6
+     - 0
+     - as T6
+     - 0
+     - 0 (router)
+     - 265,646
+     - route 1,544 s (6 threads); LEF, Liberty and GDS byte for byte those of T6
+   * - M1
+     - ``pi0_veto``
+     - P8's tree with the collector's output multiplexer moved to the middle column (not committed as such)
+     - global route with repair
+     - -0.554 before repair, -0.030 after
+     - not kept
+     - +0.042 (fast)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - E3
+     - ``pi0_veto``
+     - P5's routed database through the ECO stage of b636b29
+     - ECO, routed again, extracted
+     - -1.152
+     - -1.194
+     - -0.058 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - not recorded
+     - final step about 100 min (4 threads)
+   * - P8
+     - ``pi0_veto``
+     - b636b29 from synthesis to the route stage; ECO stage of 18022af (third try)
+     - ECO routing, not ended when this table was written
+     - +0.024 after the tree; -8.273 after the route stage's global-route repair; -11.746 at the ECO's global routes after repair and legalization
+     - not kept
+     - +0.051 after the tree (fast)
+     - 0 (route stage), congested in the ECO's incremental routes
+     - 0 (route stage's router)
+     - not recorded
+     - tree about 3 min, route stage 5,754 s (6 threads)
    * - B1
      - bench
      - cae67b6, then 06ebb72

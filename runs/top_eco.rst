@@ -356,3 +356,45 @@ synchronizer reads +0.182 ns. Eight pins were over the slew limit and six over
 the load limit in the flow's view. Against P5E (-4.131 ns) the repair on the
 new global routes gained 3 ns; the hold drift of 0.106 ns from global to
 detailed routing led to a hold margin of 0.15 ns for that repair (f3b41a1).
+
+Run P8, final stage
+===================
+
+P8's routed database (extracted: -12.318 ns setup at slow, -0.218 ns hold at
+fast) went through the ECO stage three times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try (flow)
+     - Repairs on the old routes, then
+     - ECO's global routes, setup slow (ns)
+     - After the repair on them (ns)
+     - Outcome
+   * - 1 (86e8d1b and f3b41a1)
+     - move ahead of the repairs, hold margin 0.15 ns on the new routes
+     - -14.690
+     - repair stuck at -13.379
+     - stopped: 1,579 hold endpoints under the margin, the hold repair cycling on ``u_tile0/ld0_data[3]``
+   * - 2
+     - move after them, repair_design on the new routes, margin 0.08 ns
+     - -1.115
+     - -0.168 in the repair's view
+     - DPL-0036: 13 of repair_design's ``wire`` buffers could not be legalized
+   * - 3 (18022af)
+     - move after them, no repair_design on the new routes, margin 0.08 ns
+     - -4.074
+     - +0.052 in the repair's view, -11.746 after legalization and the incremental route
+     - routing, not ended when this record was written
+
+The electrical repair on Steiner estimates inserted 177 buffers in 320 nets
+in try 1, after the move, and 180 in 319 nets in tries 2 and 3, before it, so
+the order of the move did not change that repair. The comment in
+``flow/pi0_veto/eco.tcl`` of 18022af that ties try 1's -14.690 ns to those
+buffers is therefore wrong; only the figures stand. In the route stage and in
+try 3 the same thing happened: the timing repair on global routes reached
+-0.420 ns and +0.052 ns in its own view, and the legalization and incremental
+route that follow it took the slack to -8.273 ns and -11.746 ns, the
+legalizer moving cells by up to 238 um (70,659 um in all) in try 3. M1 did
+not show it. Its cause is not found yet; the repair's buffers landing across
+an SRAM row from their nets is the first thing to look at.

@@ -11,7 +11,7 @@ the collector.
 
 ![routed pair_tile](runs/pair_tile_route.png)
 
-The routed and signed-off `pair_tile` above (run T4, rebuilt as T5 and T6)
+The routed and signed-off `pair_tile` above (run T4, rebuilt as T5 to T7)
 is 1179.8 x 480.1 um. The top, 4233.6 x 1058.4 um with the tiles at both
 ends of the SRAM spine, is shown below routed (run P5E).
 
@@ -22,14 +22,23 @@ ends of the SRAM spine, is shown below routed (run P5E).
 Figures come from the commits and runs named in the table; runs are
 described in [runs/README.rst](runs/README.rst). The RTL is frozen at commit
 6671655 (see the specification, section RTL freeze). `pair_tile` is signed
-off: `SIGNOFF PASS` in runs T4, T5 and T6 (T6 with the GDS written without
-timestamps, 01284a2). The design as a whole is **not signed off**. The top
-was routed (P5), taken through the ECO stage and routed again (P5E, flow of
-369a71c), and judged by a full `signoff` run, which fails (see below). Its
-worst fault is in the flow, not the RTL: the clock tree step had fed the two
-gain SRAMs from gated branches of the collector, so the final netlist reads
-wrong gains. The fix (00f9a5a) is checked at the clock tree but not routed
-yet, so every top figure after the tree still comes from the faulty tree.
+off: `SIGNOFF PASS` in runs T4, T5 and T6; T7, the tile's route and final
+stages run again with the flow of b636b29, wrote a GDS, LEF and Liberty views
+byte for byte those of T6. The design as a whole is **not signed off**.
+
+The top's latest run is P8, from synthesis with the flow of b636b29 and its
+ECO stage with that of 18022af: the clock tree with the gain SRAMs' clock
+fix (00f9a5a) and a second buffer wherever a tree net crossed an SRAM row,
+the route stage, and the ECO stage with the collector's output multiplexer
+moved out of the bank columns and timing repaired on the ECO's own global
+routes. Its route stage read -8.273 ns at the global routes after repair, on
+one collector path, and routed clean. The first ECO try was stopped and the
+second ended on a legalization error; the third, whose repair met setup on
+its global routes (+0.052 ns) and read -11.746 ns after the legalization and
+incremental route that follow, was still routing when this README was
+written (see [runs/top_eco.rst](runs/top_eco.rst)). No `signoff` run has
+judged P8, so the latest sign-off figures of the top are still P5E's (flow
+of 369a71c, with the faulty clock tree).
 
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -41,64 +50,65 @@ yet, so every top figure after the tree still comes from the faulty tree.
 | Register-file read slack (tile) | >= 0 | +2.339 ns routed | run T4 |
 | Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | tile synthesis, c222a9f |
 | Tile utilization | 50% | 50.1% after routing | run T4 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run T6, [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
-| Top setup, slow corner | WNS >= 0 | -4.839 ns (signoff, max RC), -4.131 ns (flow and flat timing), 11 endpoints (open) | run P5E |
-| Top hold, fast corner | >= 0 | +0.043 ns functional; removal -0.019 ns on `rst_n` in shift mode (open) | run P5E, signoff |
-| Top slew and load | Liberty and SDC limits | 27 slew and 30 load pins over (open) | run P5E, signoff |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run T6 (T7 identical), [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
+| Top setup, slow corner | WNS >= 0 | P5E: -4.839 ns (signoff, max RC), -4.131 ns (flow and flat timing), 11 endpoints; P8: -8.273 ns at the route stage's global routes after repair, -11.746 ns in the ECO's after legalization (open) | runs P5E, P8 |
+| Top hold, fast corner | >= 0 | P5E: +0.043 ns functional; removal -0.019 ns on `rst_n` in shift mode, now repaired by the ECO stage (+0.182 ns in run E3) (open) | runs P5E, E3 |
+| Top slew and load | Liberty and SDC limits | P5E: 27 slew and 30 load pins over (open) | run P5E, signoff |
+| Top clock-pin slew | 150 ps at typical | P5E: 164 ps on a collector leaf that crossed an SRAM row; P8's tree gives such nets a second buffer (29 tree nets across a row in P7's tree, 2 in P8's), not yet judged by `signoff` (open) | runs P5E, P7, P8 |
+| Top DRC, LVS, routing, antennas | clean | P5E: all pass (DRC without the density rules, tiles and SRAMs as black boxes); P8's route stage: no router violation after three antenna rounds | runs P5E, P8 |
+| Top sign-off | SIGNOFF PASS | P5E: SIGNOFF FAIL, 21 checks pass, 10 fail (gatesim, equiv, rtl, power, ir, slack, clocks, electrical, record, and structure, which passes since 4ff6745); P8 not judged | run P5E, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
 | Top utilization | 52% | 51.7% at the floorplan (synthesized cells over the core less tiles and halos); the floorplan check counts 46.3% with repair buffers over 1,108,574 um2 free of macros and keep-outs, and the two counts are not reconciled | runs P4, P5, `check-floorplan` on P5 |
-| Channels between tiles | at most 30 um | 22.68 um | `check-floorplan`, run P5 |
-| Outline | 4:1 strip | 4233.60 x 1058.40 um (4.0:1) | runs P4, P5 |
-| Top DRC, LVS, routing, antennas | clean | all pass (DRC without the density rules, tiles and SRAMs as black boxes) | run P5E, signoff |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.094% (T3); top not measured, its workload fails on the final netlist | runs T3, P5E |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, 10 fail (gatesim, equiv, rtl, power, ir, slack, clocks, electrical, record, and structure, which passes since 4ff6745) | run P5E, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
+| Channels between tiles | at most 30 um | 22.68 um | `check-floorplan`, runs P5 and P8 |
+| Outline | 4:1 strip | 4233.60 x 1058.40 um (4.0:1) | runs P4, P5, P8 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.094% (T3); top not measured, P5E's workload fails on its final netlist | runs T3, P5E |
 
 What is closed: the specification, interface reference and design review;
 the reference model; the RTL of both levels, frozen; the twelve-run
 self-checking bench with coverage and mutants; constraints by level and mode;
-the tile through GDS to `SIGNOFF PASS`, reproduced from a clean clone; the
-top routed, through its ECO stage, to GDS, with no router violation or
-antenna net; the project's own checks, each with a failing case. On the top
-(P5E) the twelve-chain scan shift, the four-state reset, TopMetal2 and the
-floorplan and channel checks pass, and the flat timing check reads the same
-worst setup (-4.131 ns) and hold (+0.043 ns) as the top's own run, with
-+1.416 ns into the tiles and +1.677 ns out of them at the slow corner.
-`make signoff` and `make handoff` exist.
+the tile through GDS to `SIGNOFF PASS`, reproduced from a clean clone and,
+with the current flow, byte for byte (T7); the top routed, through its ECO
+stage, to GDS with no router violation or antenna net (P5E); the project's
+own checks, each with a failing case. On the top (P5E) the twelve-chain scan
+shift, the four-state reset, TopMetal2 and the floorplan and channel checks
+pass, and the flat timing check reads the same worst setup (-4.131 ns) and
+hold (+0.043 ns) as the top's own run, with +1.416 ns into the tiles and
++1.677 ns out of them at the slow corner. `make signoff` and `make handoff`
+exist.
 
 What is open, each also in [signoff/pending](signoff/pending):
 
-- The gain SRAMs' clock (P5E's tree, fixed in 00f9a5a and not yet routed).
-  It fails the top's gate-level bench runs, equivalence and the RTL check on
-  `u_feeder.u_gain0/u_gain1` `A_CLK`, and so power, IR drop and the
-  current-density check, which need the workload to pass on the final
-  netlist.
-- The top's timing after routing. A collector multiplexer gate
-  (`_31566_`, `a22oi_1`) drives a net that routes round an SRAM row, 0.279 pF
-  for a 193 um distance, and misses setup by 4.1 ns. The ECO stage repairs
-  slews on Steiner estimates, which do not see such detours, and buffering
-  the detoured drivers (run E2) only sent other nets round the SRAMs
-  (-18.9 ns). The collector's cells must be kept out of the bank columns,
-  which is the next placement change
-  ([runs/top_eco.rst](runs/top_eco.rst)). 27 slew and 30 load pins are over
-  their limits, one clock pin's slew is 164 ps at the typical corner against
-  150 ps, and `rst_n`'s removal check in shift mode misses by 0.019 ns.
-- The RTL check leaves three collector registers undecided.
+- The top's timing after routing. Gates of the collector's output
+  multiplexer and the crossbar's write data serve two bands of one bank
+  column, and their nets run round the SRAM rows between them
+  (`scripts/row_crossings.py` counts 252 signal nets across a row on P5's
+  placement). Moving the multiplexer's 396 gates in the bank columns to the
+  middle column took the route stage's repaired global routes from
+  -8.273 ns to -0.030 ns (run M1), but in the ECO stage, and in the route
+  stage itself, the legalization and incremental route after the repair on
+  global routes took the slack to -11.746 and -8.273 ns. Finding why comes
+  first; the move then belongs ahead of the route stage's global route.
+- The gain SRAMs' clock, fixed in 00f9a5a and routed in P8, is not yet
+  judged by `signoff`: gatesim, equivalence, the RTL check, power, IR drop
+  and the current-density check still carry P5E's failures.
+- 27 slew and 30 load pins over their limits and one clock pin at 164 ps
+  (P5E); the removal check of `rst_n` in shift mode (P5E, -0.019 ns), which
+  the ECO stage now repairs.
+- The RTL check leaves three collector registers undecided (P5E).
 - `runs/signoff.csv` holds no figures of the top, so sign-off's record check
-  fails. They are to be recorded from a run whose timing and function pass,
-  not from P5E.
+  fails.
 - Collector faults CR-2 (a backlog kept while every window fills one sector)
   and CR-3 (a period slip after a one-sector window of more than 130
   clusters), from the design review.
 - A clean-clone `make signoff` of the top has not been run; its tile part
-  was run in a clean clone and passed. Run P7, the committed flow rebuilt
-  from the clock tree with the SRAM clock fix, was cut short in detailed
-  routing by the end of the session. The top's hand-off views (its own LEF,
-  Liberty per corner and the handoff folder, `make LEVEL=pi0_veto handoff`)
-  have not been built; its GDS, netlist and SPEF exist from P5E.
+  was run in a clean clone and passed. The top's hand-off views have not been
+  built from a judged run.
 
 Noticed and left as they are:
 
-- The SRAM clock pins arrive 0.47 to 0.64 ns ahead of the register leaves
-  (P7's tree), short of the 0.8 ns aimed at.
+- The SRAM clock pins arrive 0.5 to 0.75 ns ahead of the register leaves
+  (P8's tree), short of the 0.8 ns aimed at.
+- The clock tree's second buffers add a stage on 76 branches; their skew
+  against the rest of the tree was not looked at.
 - The flat timing check reports slacks and holds them to no limit.
 - `THREADS` is in no stage key, so a stage built at another thread count is
   not run again.
@@ -110,6 +120,8 @@ Noticed and left as they are:
   the tiles and SRAMs as black boxes (the tile passes its own).
 - The ECO stage suppresses STA-1651 while it reads the routed parasitics
   back onto nets that its buffers have split.
+- The ECO stage's comment of 18022af that ties P8's first try to the
+  electrical repair's buffers is wrong (see runs/top_eco.rst).
 
 ## Tools
 
