@@ -390,11 +390,12 @@ fast) went through the ECO stage three times.
 The electrical repair on Steiner estimates inserted 177 buffers in 320 nets
 in try 1, after the move, and 180 in 319 nets in tries 2 and 3, before it, so
 the order of the move did not change that repair. The comment in
-``flow/pi0_veto/eco.tcl`` of 18022af that ties try 1's -14.690 ns to those
-buffers is therefore wrong; only the figures stand. In the route stage and in
-try 3 the same thing happened: the timing repair on global routes reached
--0.420 ns and +0.052 ns in its own view, and the legalization and incremental
-route that follow it took the slack to -8.273 ns and -11.746 ns, the
-legalizer moving cells by up to 238 um (70,659 um in all) in try 3. M1 did
-not show it. Its cause is not found yet; the repair's buffers landing across
-an SRAM row from their nets is the first thing to look at.
+``flow/pi0_veto/eco.tcl`` of 18022af that tied try 1's -14.690 ns to those
+buffers was wrong, and only its comment was changed afterwards; the stage's
+commands are those of 18022af. In the route stage and in try 3 the same thing
+happened: the timing repair on global routes reached -0.420 ns and +0.052 ns
+in its own view, and the legalization and incremental route that follow it
+took the slack to -8.273 ns and -11.746 ns, the legalizer moving cells by up
+to 238 um (70,659 um in all) in try 3. M1 did not show it. Its cause is not
+found yet; the repair's buffers landing across an SRAM row from their nets is
+the first thing to look at.

@@ -146,10 +146,10 @@ repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer
 release_test_controls
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# The multiplexer moves after the repairs on the old routes: moved first, its new long nets took 177
-# buffers from the repair on Steiner estimates, and the global routes of that placement read
-# -14.690 ns (run P8, first final stage); moved on the tree's placement and repaired on global routes
-# alone, it read -0.030 ns (run M1).
+# The multiplexer moves after the repairs on the old routes. Moved ahead of them, the ECO's global
+# routes read -14.690 ns (run P8, first final stage), against -1.115 ns with the move here (second
+# final stage); moved on the tree's placement and repaired on global routes alone, it read -0.030 ns
+# (run M1).
 move_to_middle_column {u_collector.out_data*} $sram_halo
 detailed_placement
 check_placement -verbose

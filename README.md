@@ -120,8 +120,6 @@ Noticed and left as they are:
   the tiles and SRAMs as black boxes (the tile passes its own).
 - The ECO stage suppresses STA-1651 while it reads the routed parasitics
   back onto nets that its buffers have split.
-- The ECO stage's comment of 18022af that ties P8's first try to the
-  electrical repair's buffers is wrong (see runs/top_eco.rst).
 
 ## Tools
 
