@@ -231,6 +231,17 @@ standard-cell area of the level without macros and fill.
      - 0 (route stage's router)
      - not recorded
      - tree about 3 min, route stage 5,754 s (6 threads)
+   * - D1 to D3
+     - ``pi0_veto``
+     - P8's tree through the route stage's global route and repair, the legalization traced (D2, D3 with a displacement limit)
+     - global route with repair
+     - D1 -0.420 after repair, -8.273 after legalization and incremental route; D2, D3 stopped with DPL-0036
+     - not kept
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - about 10 min each (6 threads)
    * - B1
      - bench
      - cae67b6, then 06ebb72

@@ -399,3 +399,36 @@ took the slack to -8.273 ns and -11.746 ns, the legalizer moving cells by up
 to 238 um (70,659 um in all) in try 3. M1 did not show it. Its cause is not
 found yet; the repair's buffers landing across an SRAM row from their nets is
 the first thing to look at.
+
+Runs D1 to D3, where the slack goes after the repair
+====================================================
+
+D1 to D3 take P8's tree through the route stage's diodes, global route and
+repair on global routes, and record every cell's place before and after the
+legalization that follows the repair (scripts in the run's folder, not
+committed).
+
+- D1, the route stage's own commands, gives its figures exactly: -2.694 ns
+  before the repair, -0.420 ns after it, -8.273 ns after the legalization and
+  the incremental route. The legalization moved 868 cells by more than
+  20 um, the largest by 238 to 250 um straight up, from the north bank
+  channel of sector 0 (y 563 to 593 um) to the feeder band (y 797 to 831 um),
+  across ``u_list0_1``: tie cells, the antenna diodes at the tile's pins,
+  inverters and buffers. Each such cell leaves its net running round the
+  SRAM row.
+- D2 limited the legalizer to 240 um across and 30 um up or down at both of
+  the stage's legalizations, and the first one, after the diodes, stopped
+  with DPL-0036 on diodes at the tile's pins.
+- D3 limited only the legalization after the repair, which stopped with
+  DPL-0036 on 122 cells, of the collector, the crossbar, the feeder and the
+  north banks among them: the repair's buffers and upsized cells leave the
+  bank channels with no free site within 30 um of their cells, so the
+  legalizer finds room only across an SRAM row.
+
+So the bank channels, 50 um of cells between each pair of banks, are full
+once the tree and the repairs have been added, and every legalization spills
+their cells across the rows. That is also what P6 showed (cells moved by up
+to 208 um after its repair). The channels need room for the repairs (wider
+channels, or a partial blockage there during global placement), and the
+top's legalizations a vertical limit below the height of an SRAM row with
+its halos, so that a cell that does not fit fails loudly instead of crossing.

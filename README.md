@@ -85,8 +85,12 @@ What is open, each also in [signoff/pending](signoff/pending):
   middle column took the route stage's repaired global routes from
   -8.273 ns to -0.030 ns (run M1), but in the ECO stage, and in the route
   stage itself, the legalization and incremental route after the repair on
-  global routes took the slack to -11.746 and -8.273 ns. Finding why comes
-  first; the move then belongs ahead of the route stage's global route.
+  global routes took the slack to -11.746 and -8.273 ns. Runs D1 to D3
+  found why: the bank channels are full once the tree and the repairs are
+  in, and the legalizer moves their cells by up to 250 um across an SRAM row
+  (868 cells over 20 um in D1). The channels need room for the repairs and
+  the top's legalizations a vertical limit; the move then belongs ahead of
+  the route stage's global route.
 - The gain SRAMs' clock, fixed in 00f9a5a and routed in P8, is not yet
   judged by `signoff`: gatesim, equivalence, the RTL check, power, IR drop
   and the current-density check still carry P5E's failures.
