@@ -223,7 +223,7 @@ standard-cell area of the level without macros and fill.
    * - P8
      - ``pi0_veto``
      - b636b29 from synthesis to the route stage; ECO stage of 18022af (third try)
-     - ECO routing, not ended when this table was written
+     - ECO, stopped in the global routing after its antenna repair at the end of the session
      - +0.024 after the tree; -8.273 after the route stage's global-route repair; -11.746 at the ECO's global routes after repair and legalization
      - not kept
      - +0.051 after the tree (fast)

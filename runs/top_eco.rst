@@ -385,7 +385,7 @@ fast) went through the ECO stage three times.
      - move after them, no repair_design on the new routes, margin 0.08 ns
      - -4.074
      - +0.052 in the repair's view, -11.746 after legalization and the incremental route
-     - routing, not ended when this record was written
+     - stopped at the end of the session in the global routing after the antenna repair (about 55 min there)
 
 The electrical repair on Steiner estimates inserted 177 buffers in 320 nets
 in try 1, after the move, and 180 in 319 nets in tries 2 and 3, before it, so

@@ -35,10 +35,11 @@ routes. Its route stage read -8.273 ns at the global routes after repair, on
 one collector path, and routed clean. The first ECO try was stopped and the
 second ended on a legalization error; the third, whose repair met setup on
 its global routes (+0.052 ns) and read -11.746 ns after the legalization and
-incremental route that follow, was still routing when this README was
-written (see [runs/top_eco.rst](runs/top_eco.rst)). No `signoff` run has
-judged P8, so the latest sign-off figures of the top are still P5E's (flow
-of 369a71c, with the faulty clock tree).
+incremental route that follow, was stopped at the end of the session in the
+global routing that follows its antenna repair, which had run for about 55
+minutes against congestion (see [runs/top_eco.rst](runs/top_eco.rst)). No
+`signoff` run has judged P8, so the latest sign-off figures of the top are
+still P5E's (flow of 369a71c, with the faulty clock tree).
 
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
