@@ -242,6 +242,17 @@ standard-cell area of the level without macros and fill.
      - not run
      - not recorded
      - about 10 min each (6 threads)
+   * - X1
+     - ``pi0_veto``
+     - bank channels at 50% placement density (not committed)
+     - placement, stopped with DPL-0036 (GPL-0302 before it)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not recorded
+     - about 3 min
    * - B1
      - bench
      - cae67b6, then 06ebb72

@@ -91,7 +91,9 @@ What is open, each also in [signoff/pending](signoff/pending):
   in, and the legalizer moves their cells by up to 250 um across an SRAM row
   (868 cells over 20 um in D1). The channels need room for the repairs and
   the top's legalizations a vertical limit; the move then belongs ahead of
-  the route stage's global route.
+  the route stage's global route. Half-density channels left the spine short
+  of area at placement (run X1), so that room has to come from the
+  floorplan.
 - The gain SRAMs' clock, fixed in 00f9a5a and routed in P8, is not yet
   judged by `signoff`: gatesim, equivalence, the RTL check, power, IR drop
   and the current-density check still carry P5E's failures.
