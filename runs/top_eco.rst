@@ -437,10 +437,9 @@ Run X1, room in the channels
 ============================
 
 X1 put a partial placement blockage at 50% over each of the four bank
-channels (not committed). The global placer warned that its target density
-of 0.74 was too low for the free area left (GPL-0302), and the legalizer
-after placement stopped with DPL-0036 on 701 cells. The spine has no area to
-spare at the
-outline of the specification's utilization: the room that the repairs need
-in the channels has to come from the floorplan (wider channels, or fewer
+channels (not committed). The global placer warned that its target density of
+0.74 was too low for the free area left (GPL-0302), and the legalizer after
+placement stopped with DPL-0036 on 701 cells. The spine has no area to spare
+at the outline of the specification's utilization: the room that the repairs
+need in the channels has to come from the floorplan (wider channels, or fewer
 cells drawn into them), which changes the outline or the spine's partition.
