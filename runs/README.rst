@@ -269,6 +269,9 @@ Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
 ``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst`` and
 ``top_eco.rst``. The pictures are ``pair_tile_route.png`` (T4, routed) and
 ``pi0_veto_route.png`` (P5E, routed), both written by the flow's GDS step,
+``pi0_veto_p8_route_stage.png`` (P8's routed route-stage database, before
+its ECO stage, written by ``scripts/stage_picture.py`` from a DEF of
+``6_route.odb``),
 ``pi0_veto_cts.png`` (P4 after the clock tree, written by
 ``scripts/stage_picture.py`` from the stage's DEF) and ``pi0_veto_place.png``
 (the placed top of the floorplan trial P1, after its fix).

@@ -17,6 +17,12 @@ ends of the SRAM spine, is shown below routed (run P5E).
 
 ![routed pi0_veto](runs/pi0_veto_route.png)
 
+The latest top run, P8, routed clean in its route stage (below, before the
+ECO stage, which was cut short); its setup slack at the global routes after
+repair was -8.273 ns (slow corner).
+
+![P8 route stage](runs/pi0_veto_p8_route_stage.png)
+
 ## Status
 
 Figures come from the commits and runs named in the table; runs are
