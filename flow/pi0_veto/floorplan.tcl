@@ -264,3 +264,45 @@ foreach inst $srams {
     }
 }
 puts "floorplan: SRAM pins tied through $shared_ties shared tie cells, $removed_ties tie cells removed"
+
+# The collector's slot flag registers are fixed in the middle column, between its select registers and
+# out_data, so that the output multiplexer stays local and only the flag inputs cross the spine. Left to
+# the placer, they sat at the tiles' flag pins in the spine's four corners and the multiplexer spanned
+# 1.75 mm (out_data[45] missed setup by 8.3 ns at the global routes of run P8). Each bit's three slot
+# registers share its flag input and stand side by side, with a free row and a gap between the groups.
+set flag_registers 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_collector\.g_slot\[(\d)\]\.flags\[(\d+)\]} $name -> slot bit]} {
+        set flag_register([expr {$bit / 16}],[expr {$bit % 16}],$slot) $inst
+        incr flag_registers
+    }
+}
+if {$flag_registers != 192} {
+    error "floorplan: $flag_registers slot flag registers found, 192 expected"
+}
+
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set flop_width [[$flag_register(0,0,0) getMaster] getWidth]
+set group_pitch [ord::microns_to_dbu 76.8]
+set array_width [expr {3 * $group_pitch + 3 * $flop_width}]
+set site_dbu [ord::microns_to_dbu $site_width]
+set row_dbu [ord::microns_to_dbu $row_height]
+set array_x [expr {[$core xMin] + (([$core xMax] - [$core xMin] - $array_width) / 2 / $site_dbu) * $site_dbu}]
+set array_y [expr {[$core yMin] + round(([ord::microns_to_dbu 300.0] - [$core yMin] - 16 * $row_dbu) / $row_dbu) * $row_dbu}]
+foreach sector {0 1 2 3} {
+    for {set index 0} {$index < 16} {incr index} {
+        set y [expr {$array_y + 2 * $index * $row_dbu}]
+        foreach slot {0 1 2} {
+            set inst $flag_register($sector,$index,$slot)
+            $inst setOrient [dict get $row_orient $y]
+            $inst setLocation [expr {$array_x + $sector * $group_pitch + $slot * $flop_width}] $y
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+puts "floorplan: 192 slot flag registers fixed at [format %.2f [micron $array_x]] [format %.2f [micron $array_y]],\
+    [format %.2f [micron $array_width]] x [format %.2f [expr {31 * $row_height}]] um"
