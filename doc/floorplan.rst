@@ -313,6 +313,17 @@ now ties neighbouring pins of one polarity through a shared tie cell by
 eights, the fanout limit, which leaves 208 of the 1,544. With the same RTL
 the placed top's worst setup slack rose from -1.33 ns to +0.25 ns.
 
+The collector's 192 slot flag registers (three slots of the four sectors'
+16 flags) are fixed by the floorplan in the centre column, between the
+collector's select registers and ``out_data``. Their array is 280.80 um wide
+and 117.18 um tall, with its lower-left corner at (1976.16, 238.14) um. Each
+flag's three slot registers stand side by side, one column of groups for each
+sector, with a free row between rows of groups for the multiplexer. The
+output multiplexer that reads them is then local, and only the flag inputs
+from the tiles cross the spine, with a whole cycle to do it. Left to the
+placer, the registers sat at the tiles' flag pins in the spine's four corners,
+and the multiplexer's nets ran round the SRAM rows (run P8).
+
 Routing
 =======
 

@@ -14,12 +14,11 @@ report_corner_timing $reports/eco_routed $repair_corners
 report_placed_timing $reports/eco_routed
 remove_fillers
 
-# The collector's output multiplexer joins flag registers in the bank channels with others in the
-# feeder band, and the placer left part of it inside the bank columns, where a net between the two
-# runs round an upper bank (out_data[45] missed setup by 4.1 ns in run P5E and by 8.3 ns at the global
-# routes of run P8 on such nets). Its gates there move to the edge of the spine's middle column at the
-# same height, from where every band is reached along its length; the legalizer and the repairs on
-# the new global routes take them from there.
+# Gates of the collector's output multiplexer that lie inside a bank column, where a net between a bank
+# channel and the feeder band runs round an upper bank, move to the edge of the spine's middle column at
+# the same height (out_data[45] missed setup by 4.1 ns in run P5E on such a net). The legalizer and the
+# repairs on the new global routes take them from there. Since the floorplan fixes the slot flag
+# registers in the middle column, few gates are expected there.
 proc is_sequential {master} {
     if {[$master isBlock]} {
         return 1
