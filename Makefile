@@ -41,7 +41,7 @@ PDN_KEY := $(call key,flow/steps/pdn.tcl $(call LEVEL_FILES,pdn),$(FLOORPLAN_KEY
 PLACE_KEY := $(call key,flow/steps/place.tcl $(SDC),$(PDN_KEY))
 CTS_KEY := $(call key,flow/steps/cts.tcl $(call LEVEL_FILES,clock),$(PLACE_KEY))
 ROUTE_KEY := $(call key,flow/steps/route.tcl flow/steps/global_repair.tcl flow/steps/detail_route.tcl,$(CTS_KEY))
-FINAL_KEY := $(call key,flow/steps/final.tcl flow/steps/global_repair.tcl flow/steps/detail_route.tcl $(call LEVEL_FILES,eco),$(ROUTE_KEY))
+FINAL_KEY := $(call key,flow/steps/final.tcl flow/steps/rc_corners.tcl flow/steps/global_repair.tcl flow/steps/detail_route.tcl $(call LEVEL_FILES,eco),$(ROUTE_KEY))
 GDS_KEY := $(call key,flow/steps/gds.py,$(FINAL_KEY))
 
 # views come from the final database once it is current, else from the placement
@@ -125,6 +125,7 @@ handoff:
 	cp $(BUILD)/$(LEVEL).gds $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_*.lib $(HANDOFF)/
 	cp $(BUILD)/7_final.v $(HANDOFF)/$(LEVEL).v
 	cp $(BUILD)/7_final.spef $(HANDOFF)/$(LEVEL).spef
+	for corner in slow fast; do cp $(BUILD)/7_final.$$corner.spef $(HANDOFF)/$(LEVEL).$$corner.spef; done
 	cp $(SDC) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
@@ -226,7 +227,7 @@ check-tile-scan-fault:
 
 check-tile-targets:
 	$(MAKE) LEVEL=pair_tile final
-	CHECK_DATABASE=$(TILE)/7_final.odb CHECK_PARASITICS=$(TILE)/7_final.spef FLOW_LEVEL=pair_tile FLOW_BUILD=$(TILE) \
+	CHECK_DATABASE=$(TILE)/7_final.odb CHECK_PARASITICS=$(TILE)/7_final.slow.spef FLOW_LEVEL=pair_tile FLOW_BUILD=$(TILE) \
 	    $(OPENROAD) scripts/tile_targets.tcl | tee $(TILE)/reports/tile_targets.txt
 
 # a copy with four register-file entries on the root clock must fail the gating share
@@ -234,7 +235,7 @@ check-tile-targets-fault:
 	$(MAKE) LEVEL=pair_tile final
 	mkdir -p build/faults
 	FAULT_SOURCE=$(TILE)/7_final.odb FAULT_TARGET=build/faults/7_final.odb $(OPENROAD) tests/cases/flow_ungate_reg_file.tcl > build/faults/ungate.log
-	if CHECK_DATABASE=build/faults/7_final.odb CHECK_PARASITICS=$(TILE)/7_final.spef FLOW_LEVEL=pair_tile FLOW_BUILD=$(TILE) \
+	if CHECK_DATABASE=build/faults/7_final.odb CHECK_PARASITICS=$(TILE)/7_final.slow.spef FLOW_LEVEL=pair_tile FLOW_BUILD=$(TILE) \
 	    $(OPENROAD) scripts/tile_targets.tcl > build/faults/tile_targets.txt; then \
 	    echo "tile_targets passed an ungated register file"; exit 1; fi
 	grep -q "^FAIL gated_flops:" build/faults/tile_targets.txt
@@ -344,10 +345,11 @@ check-top-scan-fault:
 	test $$(grep -c "^PASS chain" build/faults/scan_shift_top.txt) -eq 11
 	echo "the top's scan shift simulation failed the cut chain as it should"
 
-# flat timing of the top over the tiles' own netlists and parasitics, one corner a session
+# flat timing of the top over the tiles' own netlists and parasitics, one corner a session, each
+# level's parasitics at that corner's RC
 .PHONY: check-flat-timing check-flat-timing-slow check-flat-timing-fast check-flat-timing-fault
-FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP)/7_final.v FLAT_TOP_PARASITICS=$(TOP)/7_final.spef \
-    FLAT_TILE_NETLIST=$(TILE)/7_final.v FLAT_TILE_PARASITICS=$(TILE)/7_final.spef
+flat_inputs = FLAT_TOP_NETLIST=$(TOP)/7_final.v FLAT_TOP_PARASITICS=$(TOP)/7_final.$(1).spef \
+    FLAT_TILE_NETLIST=$(TILE)/7_final.v FLAT_TILE_PARASITICS=$(TILE)/7_final.$(1).spef
 
 check-flat-timing:
 	$(MAKE) check-flat-timing-slow
@@ -356,7 +358,7 @@ check-flat-timing:
 check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%:
 	$(MAKE) LEVEL=pair_tile final
 	$(MAKE) LEVEL=pi0_veto final
-	FLAT_CORNER=$* $(FLAT_INPUTS) sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(TOP)/reports/flat_timing.$*.txt 2>&1 || \
+	FLAT_CORNER=$* $(call flat_inputs,$*) sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(TOP)/reports/flat_timing.$*.txt 2>&1 || \
 	    { tail -n 30 $(TOP)/reports/flat_timing.$*.txt; exit 1; }
 	grep -q "^PASS flat timing at $*$$" $(TOP)/reports/flat_timing.$*.txt
 	test $$(grep -cE "^(setup|hold)_wns_ns_$*(_into_tiles|_from_tiles)? -?[0-9]+\.[0-9]+$$" $(TOP)/reports/flat_timing.$*.txt) -eq 6
@@ -367,10 +369,10 @@ check-flat-timing-fault:
 	$(MAKE) LEVEL=pair_tile final
 	$(MAKE) LEVEL=pi0_veto final
 	mkdir -p build/faults
-	if FLAT_CORNER=slow $(FLAT_INPUTS) FLAT_TOP_PARASITICS=build/faults/missing.spef sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	if FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TOP_PARASITICS=build/faults/missing.spef sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl \
 	    > build/faults/flat_timing_missing.txt 2>&1; then echo "flat_timing passed without the top's parasitics"; exit 1; fi
 	grep -q "^FAIL input: build/faults/missing.spef is missing" build/faults/flat_timing_missing.txt
-	if FLAT_CORNER=slow $(FLAT_INPUTS) FLAT_TOP_PARASITICS=$(TILE)/7_final.spef sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	if FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TOP_PARASITICS=$(TILE)/7_final.slow.spef sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl \
 	    > build/faults/flat_timing_unannotated.txt 2>&1; then echo "flat_timing passed with the top's nets unannotated"; exit 1; fi
 	grep -q "^FAIL annotation:" build/faults/flat_timing_unannotated.txt
 	echo "flat_timing failed the missing and the wrong parasitics as it should"

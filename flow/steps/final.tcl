@@ -14,13 +14,9 @@ write_db $build/7_final.odb
 write_def $build/7_final.def
 write_verilog -remove_cells $fill_cells $build/7_final.v
 
-# one extraction serves both corners
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/7_final.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $build/7_final.spef
-}
+# one extraction, written at nominal (7_final.spef) and at each corner's RC (7_final.CORNER.spef)
+source flow/steps/rc_corners.tcl
+extract_corner_parasitics $build/7_final $repair_corners
 
 hold_test_controls 0
 report_corner_timing $reports/final $repair_corners
