@@ -68,10 +68,11 @@ Stages
    * - ``final``
      - ``flow/steps/final.tcl``
      - ``7_final.odb``, ``7_final.def``, ``7_final.v``, ``7_final.spef``,
-       ``reports/final.*``
+       ``7_final.slow.spef``, ``7_final.fast.spef``, ``reports/final.*``
      - the level's ``eco.tcl`` if it has one, database, DEF and netlist
-       (without fill) written ahead of extraction, one extraction, the
-       corner, timing, skew and area reports
+       (without fill) written ahead of extraction, one extraction written
+       at nominal and at each corner's RC, the corner, timing, skew and area
+       reports
    * - ``gds``
      - ``flow/steps/gds.py``
      - ``LEVEL.gds``, ``reports/LEVEL.png``
@@ -137,8 +138,14 @@ Final database and views
 The final step sources ``flow/LEVEL/eco.tcl`` when the level has one, for
 fixes made on the routed database. Extraction drops the router's patches from
 the database, so the database, the DEF and the netlist are written before it.
-One extraction with the platform's RCX rules serves both repair corners, and
-its SPEF is read for each of them.
+One extraction with the platform's RCX rules is written at nominal
+(``7_final.spef``) and, through ``flow/steps/rc_corners.tcl``, at the RC of
+each repair corner as sign-off times it: the slow corner with max RC and the
+fast corner with min RC, whose capacitances are 1.12 and 0.88 times nominal
+(``7_final.slow.spef``, ``7_final.fast.spef``). Each corner is timed with its
+own file. In run P9, timed at nominal, the top's final stage read -0.075 ns
+of setup slack where sign-off read -0.218 ns. The abstract still reads the
+nominal file, so the tile's views are those of nominal RC.
 
 The abstract is written from ``ABSTRACT_SOURCE``. Its default is
 ``7_final`` when the final stage's stamp is current and ``4_place``
@@ -247,8 +254,8 @@ or the chip reads into ``build/LEVEL/handoff/``. The folder is emptied first.
      - the abstract from the final database, three corners
    * - ``LEVEL.v``
      - ``7_final.v``
-   * - ``LEVEL.spef``
-     - ``7_final.spef``
+   * - ``LEVEL.spef``, ``LEVEL.slow.spef``, ``LEVEL.fast.spef``
+     - ``7_final.spef`` (nominal RC) and the corner files
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``constraints/``
    * - ``SHA256SUMS``
@@ -421,15 +428,24 @@ instead.
 tile has none. The top's file repairs on the routed database and then routes
 it again:
 
-#. extract, and time both corners on the routed wires
-   (``reports/eco_routed.*``)
+#. extract at each corner's RC, and time both corners on the routed wires
+   (``reports/eco_routed.*``); the estimates of the stage take the
+   platform's layer RC with the same corner factors
+   (``set_corner_layer_rc``)
 #. remove the fill, and repair slews and loads on Steiner estimates with a
    40% margin, because the nets that detour round the SRAM rows are far
    longer than their estimates
-#. read the extracted parasitics back, size cells for setup and insert hold
-   buffers, legalize (``reports/eco_repaired.*``)
-#. clear the routes of every signal net, then global route, antenna repair,
-   detailed route, antenna rounds and fill as in the route step
+#. read the extracted parasitics back; give each driver still over its
+   load limit the next drive of its cell, or a ``sg13g2_buf_8`` beside it
+   where it has none (``reports/eco_load_violators.*``; the stage stops on a
+   report line that does not parse or on a driver still over after three
+   rounds); size cells for setup and insert hold buffers, legalize
+   (``reports/eco_repaired.*``)
+#. clear the routes of every signal net, then global route and the route
+   stage's repair on global routes (``reports/eco.*``), one more pass of
+   sizing and hold repair on those routes with an incremental route
+   (``reports/eco_sized.*``), antenna repair, detailed route, antenna rounds
+   and fill as in the route step
 
 The resizer cannot buffer a routed net (``RSZ-0074``, no buffer tree from
 the global routes), and the router cannot take up its own routes again
@@ -570,7 +586,7 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
        passes.
    * - ``check-tile-targets``
      - ``scripts/tile_targets.tcl`` on the tile's final database with its
-       SPEF. At least 90% of the register-file flops are clocked through a
+       slow-corner SPEF (max RC). At least 90% of the register-file flops are clocked through a
        clock gate, and the ``reg_file_read`` group has no negative slack at
        the slow corner.
      - ``check-tile-targets-fault``: ``tests/cases/flow_ungate_reg_file.tcl``
@@ -616,7 +632,8 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
    * - ``check-flat-timing``
      - ``scripts/flat_timing.tcl`` in one ``sta`` session for each of the slow
        and fast corners, over the top's and the tile's final netlists and
-       SPEF (the tile's read for each of its four instances), in functional
+       the corner's SPEF of each (the tile's read for each of its four
+       instances), in functional
        mode with propagated clocks. Every input must exist, the top must hold
        four tiles, at most 10 loaded drivers may lack parasitics, and the six
        worst slacks (setup and hold, overall, into the tiles and out of them)
