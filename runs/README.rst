@@ -253,6 +253,28 @@ standard-cell area of the level without macros and fill.
      - not run
      - not recorded
      - about 3 min
+   * - T8
+     - ``pair_tile``
+     - ``make signoff`` in a clean clone of 8ddadfd, new machine
+     - routed, GDS, views, signed off
+     - +0.609 (+0.675 signoff)
+     - 0
+     - +0.084 fast (signoff)
+     - 0
+     - 0
+     - 265,646
+     - route 575 s (6 threads), sign-off 215 s (12 jobs)
+   * - P9
+     - ``pi0_veto``
+     - ``make signoff`` in a clean clone of 8ddadfd (slot flag registers fixed in the middle column, 66a1be3), tile views of T8
+     - ECO, routed, extracted, GDS, signoff (FAIL)
+     - +0.065 after the tree; -0.073 after the route stage's repair; -0.075 final (nominal RC); -0.218 signoff (max RC)
+     - -0.102 final; -0.879 signoff
+     - +0.059 final, +0.057 signoff (fast)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 597,725 (sign-off)
+     - place 67 s, tree 72 s, route 1,929 s, final 1,884 s (6 threads), sign-off about 17 min (12 jobs)
    * - B1
      - bench
      - cae67b6, then 06ebb72

@@ -443,3 +443,127 @@ placement stopped with DPL-0036 on 701 cells. The spine has no area to spare
 at the outline of the specification's utilization: the room that the repairs
 need in the channels has to come from the floorplan (wider channels, or fewer
 cells drawn into them), which changes the outline or the spine's partition.
+
+Run P9, slot flag registers fixed in the centre column
+======================================================
+
+Reading P8's placement for the one path that D1 followed
+(``u_collector.out_slot[0]`` to ``out_data[45]``) showed where the
+collector's output multiplexer went long: its 192 slot flag registers
+(``u_collector.g_slot[k].flags[b]``, three slots of 64 bits) were placed at
+the tiles' flag pins, in the spine's four corners (sector 0 at x 1218 to
+1263 um, y 818 to 917 um; sector 1 at y 569 to 815 um on the west side;
+sector 2 at x 2868 to 3022 um, y 569 to 607 um; sector 3 at x 2984 to
+3026 um, y 818 to 920 um), while ``out_data[45]`` leaves at (2137.68,
+20.79) um. Each output bit's multiplexer thus spanned up to 1.75 mm across
+SRAM rows. The channels being full (D1 to D3, X1) was what the legalizer
+showed after the repair, not the first cause of the miss.
+
+P9 (66a1be3) fixes the 192 registers, FIRM, in an array of 280.80 x
+117.18 um in the centre column at (1976.16, 238.14) um, between the
+collector's select registers and ``out_data``: one column of three-flop
+groups a sector, 76.8 um apart, on every other row, so that only the flag
+inputs cross the spine. The floorplan step stops unless it finds exactly
+192. The tile views are those of T7; every other file is that of P8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P8 setup, slow (ns)
+     - P9 setup, slow (ns)
+     - P9 hold (ns)
+   * - placement (ideal clocks)
+     - -0.251, TNS -4.084
+     - +0.214, TNS 0
+     - -0.712 (ideal, indicative)
+   * - clock tree
+     - +0.024
+     - +0.065
+     - +0.051 slow, +0.050 fast
+   * - route stage, global routes before repair
+     - -2.694
+     - -0.660
+     - -0.029 slow, -0.131 fast
+   * - route stage, after repair, legalization and incremental route
+     - -8.273
+     - -0.073, TNS -0.264
+     - +0.052 slow, -0.002 fast
+   * - route stage, routed
+     - 0 router violations
+     - 0 router violations
+     -
+   * - ECO stage, routed and extracted (nominal RC)
+     - -12.318
+     - -0.217
+     - -0.033 slow, -0.029 fast
+   * - ECO stage, after its repairs, legalization and incremental route
+     - -11.746 (third try, then stopped)
+     - -0.055, TNS -0.122
+     - +0.141 slow, +0.072 fast
+   * - final, routed and extracted (nominal RC)
+     - not reached
+     - -0.075, TNS -0.102
+     - +0.121 slow, +0.059 fast
+   * - sign-off (slow with max RC, fast with min RC)
+     - not run
+     - -0.218, 23 of 10,494 endpoints, 0.879 in all
+     - +0.057 fast
+
+Other figures of P9: at placement ``out_data[45]`` had +0.610 ns and the
+flag registers' inputs +5.5 ns; ``check-floorplan`` passed (44.3%, 46.3% with
+repair buffers; channels 22.68 um); ``signoff run --early`` on the placement
+gave PARTIAL with its four checks passed. ``scripts/row_crossings.py`` on the
+tree counts 241 signal nets across an SRAM row (P8 258), no scan hop and two
+clock nets, so the crossings changed little while the slack changed by
+8 ns. The route stage took 3,622 s at 6 threads (P8 5,754 s): global route
+37 s with no overflow (Metal2 31.3%, Metal3 35.1%, Metal4 11.2%, Metal5
+14.6% used), a repair of 32 buffers, 30 resized cells and 210 hold buffers,
+and detailed routing with no violation after its antenna rounds.
+
+The ECO stage (1,884 s) repaired slews and loads on Steiner estimates
+(112 buffers in 176 nets, 10 cells resized), inserted 25 hold buffers on the
+extracted parasitics, moved 109 of the 763 gates in the fan-in of
+``out_data`` out of the bank columns by 9,268 um in all, and after its global
+route repaired timing with one buffer, 4 resized cells and 158 hold buffers;
+80, 12 and 1 antenna diodes went in over three rounds, and detailed routing
+ended clean. The GDS step took 13 s.
+
+P9 was built by ``make signoff`` in a clean clone of 8ddadfd on a new
+machine: both levels from synthesis, the tile with T6's figures (+0.675 ns
+setup, +0.084 ns hold, 265,646 um2, ``SIGNOFF PASS`` with 27 checks; its
+views were not compared byte for byte with T7's, which went with the old
+machine), and the top's stages to the route stage with
+the same figures as the first try of P9, whose ECO stage was lost with the
+old machine. The top's ``signoff`` run took about 17 minutes at 12 jobs (DRC
+966 s) and ended ``SIGNOFF FAIL``, which stopped ``make signoff``:
+
+- open: setup -0.218 ns at slow with max RC (``in_data[6]`` to
+  ``u_feeder.u_phi.address_pin[6]``; ``out_ready`` to
+  ``u_collector.staged_record[11]`` through three ``sg13g2_buf_1`` fanout
+  buffers of 0.43 to 0.59 ns each); 14 driver pins over their load limit at
+  slow, worst ``u_lists.u_list0_0.read_data[27]`` at 388.5 fF against
+  300 fF, all on nets from the list registers and the crossbar to the tiles;
+  no record row;
+- failed only because their pending rows were stale: gatesim, equivalence,
+  the RTL check, power (115.6 mW, 20.6 mW of it in the clock), IR drop
+  (0.114%, limit 2.0%) and clocks (clock-pin slew 67 ps at typical) all
+  passed their items;
+- passed: DRC, LVS (tiles and SRAMs as black boxes), routing, antennas,
+  grid, structure, crossings, macros, constraints, corners, parasitics, the
+  bench, coverage and mutants; hold +0.057 ns at fast in both modes.
+
+The project's own checks of the top were then run by hand in that clone,
+each with its failing case: TopMetal2 (0 shapes), current density (worst
+0.333 of the DC limit, VSS Metal1), the four-state reset and the twelve-chain
+scan shift passed. The flat timing check, which read each level's nominal
+SPEF, one corner a session, gave +0.041 ns setup at slow (+1.958 ns into the
+tiles, +1.759 ns out of them) and +0.058 ns hold at fast, against the top's
+own final report of -0.075 ns and +0.059 ns at the same nominal RC with both
+corners in one session, and sign-off's -0.218 ns at max RC.
+
+So the final stage was judged at the wrong RC: the flow extracted once at
+the kit's nominal rules and timed both corners with it, while sign-off times
+the slow corner with capacitances 1.12 times nominal, which costs about
+0.26 ns on these paths and puts the long nets from the list registers over
+their load limit. The next run repairs at the sign-off corners' RC.
