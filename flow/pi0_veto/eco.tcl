@@ -279,6 +279,10 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/eco.cong
 # tile to collector flags, +0.048 ns at global route and -0.058 ns extracted). A margin of 0.15 ns
 # found 1,579 endpoints to buffer (run P8, first final stage), so hold is repaired here to 0.08 ns.
 set hold_margin 0.08
+# Setup is repaired on these routes, and in the sizing pass after them, to a margin of 0.2 ns, since in
+# run P10 the worst endpoint (in_data[4] to u_feeder.u_phi.address_pin[4]) lost 0.23 ns between the
+# ECO's global routes and the extraction at max RC.
+set setup_margin 0.2
 source flow/steps/global_repair.tcl
 repair_on_global_routes eco -allow_congestion
 

@@ -7,18 +7,26 @@ set rc_capacitance_factor(slow) 1.12
 set rc_capacitance_factor(typ) 1.0
 set rc_capacitance_factor(fast) 0.88
 
-# One extraction, written as PREFIX.spef at nominal and as PREFIX.CORNER.spef for each corner,
-# and each corner's file read for that corner.
+# One extraction, written as PREFIX.spef at nominal and as PREFIX.CORNER.spef for each corner, whose
+# capacitance unit carries the corner's factor (*C_UNIT 1.12 PF), and each corner's file read for that
+# corner. OpenRCX's adjust_rc is not used: within one session it scales from the factors of its earlier
+# calls, so that after a second extraction a factor of 1.12 gave 1.4255 times nominal (run P10, whose
+# final report read -1.119 ns at slow).
 proc extract_corner_parasitics {prefix corner_list} {
     define_process_corner -ext_model_index 0 $::rcx_rules
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $prefix.spef
-    set applied 1.0
+    set handle [open $prefix.spef]
+    set spef [read $handle]
+    close $handle
+    if {[regexp -all -line {^\*C_UNIT 1 PF$} $spef] != 1} {
+        error "rc_corners: $prefix.spef has not exactly one capacitance unit of 1 PF"
+    }
     foreach corner $corner_list {
-        set factor [expr {$::rc_capacitance_factor($corner) / $applied}]
-        adjust_rc -cc_factor $factor -gndc_factor $factor
-        set applied $::rc_capacitance_factor($corner)
-        write_spef $prefix.$corner.spef
+        regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $::rc_capacitance_factor($corner) PF" scaled
+        set handle [open $prefix.$corner.spef w]
+        puts -nonewline $handle $scaled
+        close $handle
     }
     read_corner_parasitics $prefix $corner_list
 }
