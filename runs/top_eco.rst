@@ -567,3 +567,55 @@ the kit's nominal rules and timed both corners with it, while sign-off times
 the slow corner with capacitances 1.12 times nominal, which costs about
 0.26 ns on these paths and puts the long nets from the list registers over
 their load limit. The next run repairs at the sign-off corners' RC.
+
+Run P10, the ECO at the sign-off corners' RC
+============================================
+
+P10 (30a3379) ran the top's final stage again on P9's routed database, in
+the same clone, with the ECO extracting at the sign-off corners' RC, its
+estimates at the corners' layer RC, the drivers over their load limit sized
+up (9 cells, and 2 flops already at their largest drive buffered with
+``sg13g2_buf_8``) and one more sizing pass on its global routes. The stage
+took 2,203 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the ECO stage
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - routed and extracted (max RC at slow)
+     - -0.716
+     - -0.037 (RC wrong, below)
+   * - after the repairs on the routed parasitics and the move
+     - +0.062
+     - +0.050
+   * - ECO's global routes
+     - -0.456
+     - +0.018
+   * - after the repair on them (63 buffers, 68 resized, 157 hold buffers)
+     - -0.125
+     - +0.076
+   * - after the sizing pass (11 resized, 1 hold buffer)
+     - +0.005
+     - +0.080
+   * - final report
+     - -1.119 (RC wrong, below)
+     - +0.038
+
+Detailed routing ended with no violation after three antenna rounds. The
+final report's -1.119 ns (TNS -166 ns) was wrong: the corner SPEFs were
+scaled with OpenRCX's ``adjust_rc``, which, within one session, scales from
+the factors of its earlier calls. A test on P10's final database gave, for
+factors of 1.12, then 0.88/1.12, a second extraction and 1.12 again, files at
+1.12, 0.786 and 1.4255 times nominal, so the final report timed the slow
+corner at 1.4255 times nominal capacitance, and the ECO's fast corner ran at
+0.786 times nominal instead of 0.88 (its slow corner, the first call, was
+right). Timed again with files whose capacitance unit carries the factor,
+P10's final database reads -0.227 ns at slow with max RC (one endpoint,
+``in_data[4]`` to ``u_feeder.u_phi.address_pin[4]``, behind a 0.709 ns hold
+buffer on the input and two ``sg13g2_buf_1`` fanout buffers of 0.75 and
+0.94 ns; the next endpoints have +0.018 ns), +0.024 ns at nominal, +0.044 ns
+hold at fast, and 8 pins over their load limit at slow (worst
+``u_lists.u_list3_1.read_data[46]``, 0.36 pF against 0.30). No GDS or
+``signoff`` run was made of P10.
