@@ -275,6 +275,17 @@ standard-cell area of the level without macros and fill.
      - 0 (router and sign-off DRC)
      - 597,725 (sign-off)
      - place 67 s, tree 72 s, route 1,929 s, final 1,884 s (6 threads), sign-off about 17 min (12 jobs)
+   * - P10
+     - ``pi0_veto``
+     - P9's routed database, final stage of 30a3379 (ECO at the corners' RC)
+     - ECO, routed, extracted
+     - +0.005 at the ECO's global routes after repair; -0.227 extracted at max RC (final report -1.119, wrongly scaled)
+     - -0.23 at max RC
+     - +0.044 (fast, min RC)
+     - 0
+     - 0 (router)
+     - not recorded
+     - final 2,203 s (6 threads)
    * - B1
      - bench
      - cae67b6, then 06ebb72
