@@ -210,9 +210,17 @@ proc size_overloaded_drivers {} {
             if {[dict exists $::load_buffered $pin]} {
                 continue
             }
+            # the buffer goes at the driver's pin: at the origin of an SRAM it stood hundreds of um
+            # from the pin (run P11, u_lists.u_list0_1.u_macro/A_DOUT[46] at 165 fF against 64 fF)
             set net [get_nets -of_objects [get_pins $pin]]
-            set box [$inst getBBox]
-            set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+            set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL"} {
+                error "eco: no pin $pin_name on [$inst getName]"
+            }
+            set box [$iterm getBBox]
+            set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
             set index [dict size $::load_buffered]
             insert_buffer -buffer_cell $::load_buffer_cell -net $net -location $location \
                 -buffer_name eco_load_$index -net_name eco_load_net_$index
@@ -288,9 +296,11 @@ repair_on_global_routes eco -allow_congestion
 
 # In run P9 the legalization and incremental route after that repair took the slack from +0.026 ns
 # in the repair's view to -0.055 ns, so cells are sized once more on the new global routes, which
-# moves few of them, and hold is repaired again after the sizing.
+# moves few of them, and hold is repaired again after the sizing. The margin of this pass is 0.5 ns:
+# in run P11 one input path lost at least 0.44 ns from these routes to extraction, through two
+# sg13g2_buf_1 fanout buffers that drove 0.14 and 0.18 pF once routed.
 hold_test_controls 0
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -verbose
+repair_timing -setup -setup_margin 0.5 -skip_gate_cloning -skip_buffering -verbose
 release_test_controls
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
