@@ -286,6 +286,17 @@ standard-cell area of the level without macros and fill.
      - 0 (router)
      - not recorded
      - final 2,203 s (6 threads)
+   * - P11
+     - ``pi0_veto``
+     - 57ae08d, ``make signoff`` again in P9's clone (final stages onward rebuilt by their keys)
+     - ECO, routed, extracted, GDS, signoff (OPEN), own checks
+     - +0.083 at the ECO's global routes after the sizing pass; -0.360 final (max RC); -0.306 signoff, 1 endpoint; -0.321 flat timing
+     - -0.424 final; -0.306 signoff
+     - +0.055 final, +0.072 signoff (fast, min RC)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 600,826 (sign-off)
+     - final 1,643 s (6 threads), sign-off about 18 min (8 jobs)
    * - B1
      - bench
      - cae67b6, then 06ebb72
@@ -301,7 +312,7 @@ standard-cell area of the level without macros and fill.
 Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
 ``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst`` and
 ``top_eco.rst``. The pictures are ``pair_tile_route.png`` (T4, routed) and
-``pi0_veto_route.png`` (P5E, routed), both written by the flow's GDS step,
+``pi0_veto_route.png`` (P11, routed), both written by the flow's GDS step,
 ``pi0_veto_p8_route_stage.png`` (P8's routed route-stage database, before
 its ECO stage, written by ``scripts/stage_picture.py`` from a DEF of
 ``6_route.odb``),

@@ -619,3 +619,79 @@ buffer on the input and two ``sg13g2_buf_1`` fanout buffers of 0.75 and
 hold at fast, and 8 pins over their load limit at slow (worst
 ``u_lists.u_list3_1.read_data[46]``, 0.36 pF against 0.30). No GDS or
 ``signoff`` run was made of P10.
+
+Run P11, corner SPEFs by their capacitance unit
+===============================================
+
+P11 (57ae08d) is ``make signoff`` run again in the clone of P9 after the
+corner SPEFs were written with the corner's factor in their capacitance unit
+and the ECO's repairs on its global routes were given a setup margin of
+0.2 ns. The stage keys left synthesis to the route stage of both levels as
+they were; the tile's final stage, GDS, views (byte for byte those of T8,
+LEF and Liberty) and ``signoff`` run again (``SIGNOFF PASS``, 27 checks; the
+register-file read slack is +2.176 ns at max RC), then the top's final stage
+(1,643 s), GDS, ``signoff`` at 8 jobs and the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the ECO stage
+     - Setup, slow, max RC (ns)
+     - Hold, fast, min RC (ns)
+   * - routed and extracted
+     - -0.716
+     - -0.033
+   * - after the repairs on the routed parasitics (166 buffers in 237 nets; 9 drivers sized and 2 buffered for load; 24 resized; 41 hold buffers) and the move
+     - +0.062
+     - +0.050
+   * - ECO's global routes
+     - -0.456
+     - +0.019
+   * - after the repair on them (93 buffers, 105 resized, 164 hold buffers)
+     - -0.091
+     - +0.070
+   * - after the sizing pass (37 resized, 2 hold buffers)
+     - +0.083
+     - +0.080
+   * - routed (0 violations after one antenna round) and extracted
+     - -0.360, TNS -0.424
+     - +0.055
+   * - ``signoff``
+     - -0.306, 1 of 10,494 endpoints
+     - +0.072 (both modes)
+
+The top's ``signoff`` run ended ``SIGNOFF OPEN``: 27 checks passed (DRC in
+1,052 s without the density rules, LVS, routing, antennas, gatesim,
+equivalence, the RTL check, power 115.8 mW, IR drop 0.114%, clocks with a
+clock-pin slew of 61 ps at typical, crossings, structure, the bench,
+coverage and mutants), and three are open:
+
+- setup: one endpoint, ``in_data[4]`` to ``u_feeder.u_phi.address_pin[4]``,
+  at -0.306 ns. The path runs through a hold buffer on the input
+  (``sg13g2_dlygate4sd3_1``, 0.70 ns) and two ``sg13g2_buf_1`` fanout
+  buffers of the placement's repair that drive 0.175 and 0.141 pF to the
+  feeder registers 300 to 660 um away (0.86 and 0.97 ns). At the ECO's
+  global routes the whole design had +0.083 ns, so this path lost at least
+  0.44 ns between those routes and extraction; the sizing that would take
+  it back (the two buffers to a stronger drive) needs a repair on routed
+  wires, which the ECO cannot do without routing every net again.
+- load: 16 pins over their limit at slow. The worst,
+  ``u_lists.u_list0_1.u_macro/A_DOUT[46]`` at 165 fF against 64 fF, is a
+  fault of the ECO's load pass: that SRAM output, over its limit after the
+  first extraction because its register ``read_data[46]`` stands 300 um away
+  in the middle column, was given a ``sg13g2_buf_8``, which the pass placed
+  at the macro's origin instead of at its pin. Next is ``place6953`` at
+  383 fF against 300 fF, a fanout buffer of the crossbar's ``write_data[32]``
+  that drives list registers across an SRAM row, which the ECO's new routes
+  lengthened after its load pass.
+- record: no row of the top in ``runs/signoff.csv``.
+
+After the top's ``signoff`` run, ``make signoff`` went on through the
+project's own checks and ended with status 0: TopMetal2 (0 shapes),
+current density (passes), the four-state reset, the twelve-chain scan shift
+and the flat timing check passed, each failing case failed as it should. The
+flat timing check, now on each level's corner SPEF, read -0.321 ns setup at
+slow with max RC (+1.669 ns into the tiles, +1.614 ns out of them) and
++0.052 ns hold at fast with min RC (+0.213 ns into the tiles, +0.247 ns out
+of them); the top's own final report read -0.360 ns and +0.055 ns, and
+``signoff`` -0.306 ns and +0.072 ns.
