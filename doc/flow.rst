@@ -142,8 +142,10 @@ One extraction with the platform's RCX rules is written at nominal
 (``7_final.spef``) and, through ``flow/steps/rc_corners.tcl``, at the RC of
 each repair corner as sign-off times it: the slow corner with max RC and the
 fast corner with min RC, whose capacitances are 1.12 and 0.88 times nominal
-(``7_final.slow.spef``, ``7_final.fast.spef``). Each corner is timed with its
-own file. In run P9, timed at nominal, the top's final stage read -0.075 ns
+(``7_final.slow.spef``, ``7_final.fast.spef``, which differ from the nominal
+file only in their capacitance unit). Each corner is timed with its own
+file. OpenRCX's ``adjust_rc`` is not used, since within one session it
+scales from its earlier calls (run P10). In run P9, timed at nominal, the top's final stage read -0.075 ns
 of setup slack where sign-off read -0.218 ns. The abstract still reads the
 nominal file, so the tile's views are those of nominal RC.
 
@@ -436,14 +438,15 @@ it again:
    40% margin, because the nets that detour round the SRAM rows are far
    longer than their estimates
 #. read the extracted parasitics back; give each driver still over its
-   load limit the next drive of its cell, or a ``sg13g2_buf_8`` beside it
+   load limit the next drive of its cell, or a ``sg13g2_buf_8`` at its pin
    where it has none (``reports/eco_load_violators.*``; the stage stops on a
    report line that does not parse or on a driver still over after three
    rounds); size cells for setup and insert hold buffers, legalize
    (``reports/eco_repaired.*``)
 #. clear the routes of every signal net, then global route and the route
-   stage's repair on global routes (``reports/eco.*``), one more pass of
-   sizing and hold repair on those routes with an incremental route
+   stage's repair on global routes with a setup margin of 0.2 ns
+   (``reports/eco.*``), one more pass of sizing (margin 0.5 ns) and hold
+   repair on those routes with an incremental route
    (``reports/eco_sized.*``), antenna repair, detailed route, antenna rounds
    and fill as in the route step
 
