@@ -297,6 +297,28 @@ standard-cell area of the level without macros and fill.
      - 0 (router and sign-off DRC)
      - 600,826 (sign-off)
      - final 1,643 s (6 threads), sign-off about 18 min (8 jobs)
+   * - P11C
+     - ``pi0_veto``, ``pair_tile``
+     - ``make signoff`` in a fresh clone of 57ae08d
+     - both levels from nothing to GDS, signoff, own checks
+     - as P11 (-0.306 signoff), byte for byte
+     - as P11
+     - as P11
+     - 0
+     - 0
+     - as P11
+     - 2 h 0 min in all (23:32 to 01:32), beside other runs
+   * - P12
+     - ``pi0_veto``
+     - 8cf1e9e, ``make signoff`` in a clone with P11's stages copied (final stage onward rebuilt)
+     - ECO, routed, extracted, GDS, signoff (OPEN), own checks
+     - +0.209 at the ECO's global routes after the sizing pass; -0.114 final (max RC); -0.012 signoff, 1 endpoint
+     - -1.006 final; -0.012 signoff
+     - +0.056 final, +0.065 signoff (fast, min RC)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 601,171 (sign-off)
+     - final 2,232 s (6 threads), sign-off about 19 min (8 jobs, beside other runs)
    * - B1
      - bench
      - cae67b6, then 06ebb72
@@ -312,7 +334,7 @@ standard-cell area of the level without macros and fill.
 Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
 ``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst`` and
 ``top_eco.rst``. The pictures are ``pair_tile_route.png`` (T4, routed) and
-``pi0_veto_route.png`` (P11, routed), both written by the flow's GDS step,
+``pi0_veto_route.png`` (P12, routed), both written by the flow's GDS step,
 ``pi0_veto_p8_route_stage.png`` (P8's routed route-stage database, before
 its ECO stage, written by ``scripts/stage_picture.py`` from a DEF of
 ``6_route.odb``),

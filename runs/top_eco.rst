@@ -695,3 +695,73 @@ slow with max RC (+1.669 ns into the tiles, +1.614 ns out of them) and
 +0.052 ns hold at fast with min RC (+0.213 ns into the tiles, +0.247 ns out
 of them); the top's own final report read -0.360 ns and +0.055 ns, and
 ``signoff`` -0.306 ns and +0.072 ns.
+
+Run P11C, P11 from a clean clone
+================================
+
+P11C is ``make signoff`` in a fresh clone of 57ae08d, from nothing: it
+rebuilt both levels and ran to its end with status 0. Its hand-off GDS, LEF,
+Liberty views and netlists of both levels are byte for byte those of P11
+(SHA-256 compared; the SPEF files carry their date), its final report, its
+``signoff`` verdicts (tile ``SIGNOFF PASS``; top ``SIGNOFF OPEN``, setup
+-0.30638 ns on one endpoint, 16 pins over their load limit) and its flat
+timing (-0.321 ns, +0.052 ns) are P11's.
+
+Run P12, the load buffer at its pin and a wider sizing margin
+=============================================================
+
+P12 (8cf1e9e) puts the ECO's load buffers at the driver's pin and sizes cells
+on the ECO's global routes to a margin of 0.5 ns. It is ``make signoff`` in a
+clone of 8cf1e9e whose build folder was copied from P11's, so that the stage
+keys rebuilt only the top's final stage and what follows it; it was not
+built from a clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the ECO stage
+     - P11 setup, slow (ns)
+     - P12 setup, slow (ns)
+   * - ECO's global routes
+     - -0.456
+     - -0.475
+   * - after the repair on them
+     - -0.091
+     - -0.092 (100 resized, 156 hold buffers)
+   * - after the sizing pass
+     - +0.083 (margin 0.2 ns)
+     - +0.209 (margin 0.5 ns, 225 resized, 3 hold buffers)
+   * - routed (0 violations after two antenna rounds) and extracted, max RC
+     - -0.360, TNS -0.424
+     - -0.114, TNS -1.006 (``u_collector.arrived[96]`` to the queue entries; ``in_data[4]`` at -0.059)
+   * - ``signoff``
+     - -0.306, 1 endpoint
+     - -0.0117, 1 endpoint (``in_data[4]`` to ``u_feeder.u_phi.address_pin[4]``)
+
+The final stage took 2,232 s. In ``signoff`` the SRAM output over its limit
+in P11 is gone, and 10 pins are over their load limit at slow (5 at
+typical, 1 at fast), worst ``u_lists.u_list3_1.read_data[44]`` at 396 fF
+against 300 fF: list registers (``sg13g2_sdfrbpq_1``) and gates whose nets
+were under their limit on the routes that the load pass read and are over
+it on the routes that the ECO lays afterwards.
+
+P12's ``make signoff`` ran to its end with status 0: the own checks passed
+(current density worst 0.352 of the limit, VSS Metal1) and failed their
+faulty cases. The flat timing check read -0.114 ns setup at slow with max RC
+(+1.872 ns into the tiles, +1.583 ns out of them) and +0.056 ns hold at fast
+with min RC (+0.221 ns into the tiles, +0.259 ns out of them), the same as
+the top's own final report; ``signoff`` read -0.012 ns and +0.065 ns. So
+on the flow's extraction both the final report and the flat timing check
+read about 0.05 to 0.1 ns below ``signoff``, which extracts the layout again
+(P11: -0.360 and -0.321 against -0.306 ns); the cause was not looked into.
+
+What the next run needs: the last endpoint and the ten overloaded pins are
+on nets whose routes the ECO lays after its last look at routed wires. Its
+load pass and setup sizing read the route stage's wires, and its repairs
+after its own global route read estimates that came out up to about 0.45 ns
+short on paths through weak drivers, and under the load limit on nets that
+were over it once routed. Repairs made on the ECO's own
+detailed routes would close both, but the router cannot take up its own
+routes for such a repair (``DRT-1010``), so that needs either a way to
+reroute only the touched nets or load and sizing margins on the estimates
+for the drivers that showed the shortfall.

@@ -11,113 +11,96 @@ the collector.
 
 ![routed pair_tile](runs/pair_tile_route.png)
 
-The routed and signed-off `pair_tile` above (run T4, rebuilt as T5 to T7)
+The routed and signed-off `pair_tile` above (run T4, rebuilt as T5 to T8)
 is 1179.8 x 480.1 um. The top, 4233.6 x 1058.4 um with the tiles at both
-ends of the SRAM spine, is shown below routed (run P5E).
+ends of the SRAM spine, is shown below routed, from the GDS of run P12.
 
 ![routed pi0_veto](runs/pi0_veto_route.png)
-
-The latest top run, P8, routed clean in its route stage (below, before the
-ECO stage, which was cut short); its setup slack at the global routes after
-repair was -8.273 ns (slow corner).
-
-![P8 route stage](runs/pi0_veto_p8_route_stage.png)
 
 ## Status
 
 Figures come from the commits and runs named in the table; runs are
-described in [runs/README.rst](runs/README.rst). The RTL is frozen at commit
-6671655 (see the specification, section RTL freeze). `pair_tile` is signed
-off: `SIGNOFF PASS` in runs T4, T5 and T6; T7, the tile's route and final
-stages run again with the flow of b636b29, wrote a GDS, LEF and Liberty views
-byte for byte those of T6. The design as a whole is **not signed off**.
+described in [runs/README.rst](runs/README.rst), and the top's latest runs in
+[runs/top_eco.rst](runs/top_eco.rst). The RTL is frozen at commit 6671655
+(see the specification, section RTL freeze). `pair_tile` is signed off:
+`SIGNOFF PASS` in runs T4 to T6 and again in T8, P11, P11C and P12, the same
+views each time. The design as a whole is **not signed off**: the top's
+latest `signoff` run (P12, commit 8cf1e9e) ends `SIGNOFF OPEN`, with 27
+checks passed and setup (-0.012 ns on one endpoint), load (10 pins) and the
+record open.
 
-The top's latest run is P8, from synthesis with the flow of b636b29 and its
-ECO stage with that of 18022af: the clock tree with the gain SRAMs' clock
-fix (00f9a5a) and a second buffer wherever a tree net crossed an SRAM row,
-the route stage, and the ECO stage with the collector's output multiplexer
-moved out of the bank columns and timing repaired on the ECO's own global
-routes. Its route stage read -8.273 ns at the global routes after repair, on
-one collector path, and routed clean. The first ECO try was stopped and the
-second ended on a legalization error; the third, whose repair met setup on
-its global routes (+0.052 ns) and read -11.746 ns after the legalization and
-incremental route that follow, was stopped at the end of the session in the
-global routing that follows its antenna repair, which had run for about 55
-minutes against congestion (see [runs/top_eco.rst](runs/top_eco.rst)). No
-`signoff` run has judged P8, so the latest sign-off figures of the top are
-still P5E's (flow of 369a71c, with the faulty clock tree).
+`make signoff` from a clean clone has been run to its end for commit 57ae08d
+(run P11C): it rebuilt both levels from nothing, ran `signoff` on each and
+every own check, ended with status 0, and reproduced run P11 byte for byte
+(GDS, LEF, Liberty and netlists of both levels) with the same verdicts and
+figures. The current ECO stage (8cf1e9e) was run as P12 by `make signoff` in
+a clone whose build folder was copied from P11's, so that only the top's
+final stage and what follows were rebuilt; P12 has not been rebuilt from a
+clean clone. In P12 the flat timing check (each level's netlist and corner
+SPEF, one corner a session) read -0.114 ns setup at slow with max RC
+(+1.872 ns into the tiles, +1.583 ns out of them) and +0.056 ns hold at fast
+with min RC, the same as the top's own final report (-0.114 ns, +0.056 ns),
+against `signoff`'s -0.012 ns and +0.065 ns; P12's `make signoff` ran to its
+end with status 0.
 
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Window period | at most 72 cycles | 72 | bench `workload`, `one_sector`, `stalls`, commit 08774d6 |
 | Window latency | at most 160 cycles | 150 (`workload`); 216 after a 130-cluster one-sector window, exempt as the interface states (design review CR-2, open) | bench, commit 08774d6 |
 | Coverage | lines and branches at least 90% | lines 100%, branches 99.2% | `signoff --only coverage`, commit 08774d6 |
-| Tile setup, slow corner | WNS >= 0 | +0.675 ns (signoff, extracted) | runs T4 to T6 |
-| Tile hold, both corners | >= 0 | +0.084 ns (signoff) | runs T4 to T6 |
-| Register-file read slack (tile) | >= 0 | +2.339 ns routed | run T4 |
-| Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | tile synthesis, c222a9f |
-| Tile utilization | 50% | 50.1% after routing | run T4 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run T6 (T7 identical), [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
-| Top setup, slow corner | WNS >= 0 | P5E: -4.839 ns (signoff, max RC), -4.131 ns (flow and flat timing), 11 endpoints; P8: -8.273 ns at the route stage's global routes after repair, -11.746 ns in the ECO's after legalization (open) | runs P5E, P8 |
-| Top hold, fast corner | >= 0 | P5E: +0.043 ns functional; removal -0.019 ns on `rst_n` in shift mode, now repaired by the ECO stage (+0.182 ns in run E3) (open) | runs P5E, E3 |
-| Top slew and load | Liberty and SDC limits | P5E: 27 slew and 30 load pins over (open) | run P5E, signoff |
-| Top clock-pin slew | 150 ps at typical | P5E: 164 ps on a collector leaf that crossed an SRAM row; P8's tree gives such nets a second buffer (29 tree nets across a row in P7's tree, 2 in P8's), not yet judged by `signoff` (open) | runs P5E, P7, P8 |
-| Top DRC, LVS, routing, antennas | clean | P5E: all pass (DRC without the density rules, tiles and SRAMs as black boxes); P8's route stage: no router violation after three antenna rounds | runs P5E, P8 |
-| Top sign-off | SIGNOFF PASS | P5E: SIGNOFF FAIL, 21 checks pass, 10 fail (gatesim, equiv, rtl, power, ir, slack, clocks, electrical, record, and structure, which passes since 4ff6745); P8 not judged | run P5E, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
-| Top utilization | 52% | 51.7% at the floorplan (synthesized cells over the core less tiles and halos); the floorplan check counts 46.3% with repair buffers over 1,108,574 um2 free of macros and keep-outs, and the two counts are not reconciled | runs P4, P5, `check-floorplan` on P5 |
-| Channels between tiles | at most 30 um | 22.68 um | `check-floorplan`, runs P5 and P8 |
-| Outline | 4:1 strip | 4233.60 x 1058.40 um (4.0:1) | runs P4, P5, P8 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.094% (T3); top not measured, P5E's workload fails on its final netlist | runs T3, P5E |
+| Tile setup, slow corner | WNS >= 0 | +0.675 ns (signoff, max RC) | runs T4 to T6, T8 |
+| Tile hold, both corners | >= 0 | +0.084 ns (signoff) | runs T4 to T6, T8 |
+| Register-file read slack (tile) | >= 0 | +2.176 ns at max RC (+2.339 ns at nominal RC, T4 and T8) | tile check in runs P11, P11C and P12 |
+| Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | tile synthesis, c222a9f; T8 and P11 checks |
+| Tile utilization | 50% | 50.1% after routing | runs T4, T8 (signoff) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs T6, T8, P11, P11C, P12, [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
+| Top setup, slow corner | WNS >= 0 | P12: -0.012 ns (signoff, max RC), 1 of 10,494 endpoints (`in_data[4]` to `u_feeder.u_phi.address_pin[4]`); flow's final report -0.114 ns, TNS -1.006 ns (open). P11 and P11C: -0.306 ns, 1 endpoint | runs P12 (8cf1e9e), P11 and P11C (57ae08d) |
+| Top hold, both corners | >= 0 | P12: +0.065 ns at fast (signoff, func and shift); recovery and removal pass | run P12 |
+| Top slew, load and fanout | Liberty and SDC limits | P12: slew and fanout pass; 10 pins over their load limit at slow, 5 at typical, 1 at fast (worst `u_lists.u_list3_1.read_data[44]`, 396 fF against 300 fF) (open) | run P12 |
+| Top clock-pin slew | 150 ps at typical | 60 ps | run P12 (signoff) |
+| Top DRC, LVS, routing, antennas | clean | pass (DRC without the density rules, tiles and SRAMs as black boxes) | runs P11, P11C, P12 (signoff) |
+| Top function after layout | gatesim, equivalence, RTL check | pass | runs P11, P11C, P12 (signoff) |
+| Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.8 mW; top 0.114%, tile 0.072% | runs P12, T8 (signoff) |
+| Current density, each supply net | DC limits of the technology LEF | top worst 0.352 of the limit (VSS Metal1), tile 0.166 (VDD Metal1) | runs P12 and T8, `check-current-density` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, electrical and record open | runs P12, P11, P11C, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) (P12) |
+| Top utilization | 52% | 51.7% at the floorplan (synthesized cells over the core less tiles and halos); the floorplan check counts 44.3% of netlist cells (46.3% with repair buffers) over 1,108,574 um2 free of macros and keep-outs, and the two counts are not reconciled | runs P4, P5; `check-floorplan` on P11 and P12 |
+| Channels between tiles | at most 30 um | 22.68 um | `check-floorplan`, runs P11, P12 |
+| Outline | 4:1 strip | 4233.60 x 1058.40 um (4.0:1) | runs P4 to P12 |
 
 What is closed: the specification, interface reference and design review;
 the reference model; the RTL of both levels, frozen; the twelve-run
 self-checking bench with coverage and mutants; constraints by level and mode;
-the tile through GDS to `SIGNOFF PASS`, reproduced from a clean clone and,
-with the current flow, byte for byte (T7); the top routed, through its ECO
-stage, to GDS with no router violation or antenna net (P5E); the project's
-own checks, each with a failing case. On the top (P5E) the twelve-chain scan
-shift, the four-state reset, TopMetal2 and the floorplan and channel checks
-pass, and the flat timing check reads the same worst setup (-4.131 ns) and
-hold (+0.043 ns) as the top's own run, with +1.416 ns into the tiles and
-+1.677 ns out of them at the slow corner. `make signoff` and `make handoff`
-exist.
+the tile through GDS to `SIGNOFF PASS`; the top routed with no router or DRC
+violation to GDS, its function after layout (gatesim, equivalence, the RTL
+check), power, IR drop, clock tree, current density, TopMetal2, scan shift
+through all twelve chains and the four-state reset all passing (P11, P11C,
+P12); the project's own checks, each with a failing case; `make signoff`
+from a clean clone run to its end and reproducing its run (P11C); `make
+handoff`.
 
 What is open, each also in [signoff/pending](signoff/pending):
 
-- The top's timing after routing. Gates of the collector's output
-  multiplexer and the crossbar's write data serve two bands of one bank
-  column, and their nets run round the SRAM rows between them
-  (`scripts/row_crossings.py` counts 252 signal nets across a row on P5's
-  placement). Moving the multiplexer's 396 gates in the bank columns to the
-  middle column took the route stage's repaired global routes from
-  -8.273 ns to -0.030 ns (run M1), but in the ECO stage, and in the route
-  stage itself, the legalization and incremental route after the repair on
-  global routes took the slack to -11.746 and -8.273 ns. Runs D1 to D3
-  found why: the bank channels are full once the tree and the repairs are
-  in, and the legalizer moves their cells by up to 250 um across an SRAM row
-  (868 cells over 20 um in D1). The channels need room for the repairs and
-  the top's legalizations a vertical limit; the move then belongs ahead of
-  the route stage's global route. Half-density channels left the spine short
-  of area at placement (run X1), so that room has to come from the
-  floorplan.
-- The gain SRAMs' clock, fixed in 00f9a5a and routed in P8, is not yet
-  judged by `signoff`: gatesim, equivalence, the RTL check, power, IR drop
-  and the current-density check still carry P5E's failures.
-- 27 slew and 30 load pins over their limits and one clock pin at 164 ps
-  (P5E); the removal check of `rst_n` in shift mode (P5E, -0.019 ns), which
-  the ECO stage now repairs.
-- The RTL check leaves three collector registers undecided (P5E).
+- Setup at the top: one input path at -0.012 ns (P12), `in_data[4]` to
+  `u_feeder.u_phi.address_pin[4]`, through a hold buffer on the input and
+  fanout buffers of the placement's repair. The ECO repairs on global
+  routes, and its paths lose up to about 0.45 ns from those routes to the
+  extracted wires, since the router cannot take up its own routes for a
+  repair after detailed routing.
+- 10 pins over their load limit at slow with max RC (P12), on nets that the
+  ECO's new routes lengthened after its load pass.
 - `runs/signoff.csv` holds no figures of the top, so sign-off's record check
   fails.
 - Collector faults CR-2 (a backlog kept while every window fills one sector)
   and CR-3 (a period slip after a one-sector window of more than 130
   clusters), from the design review.
-- A clean-clone `make signoff` of the top has not been run; its tile part
-  was run in a clean clone and passed. The top's hand-off views have not been
-  built from a judged run.
+- P12 has not been rebuilt from a clean clone (P11C was, for 57ae08d).
 
 Noticed and left as they are:
 
+- The tile's Liberty views are written from its nominal-RC extraction, while
+  the top's sign-off times at max and min RC; the tile's boundary slacks in
+  the flat timing check are large (P9: +1.958 ns into the tiles, +1.759 ns
+  out of them).
 - The SRAM clock pins arrive 0.5 to 0.75 ns ahead of the register leaves
   (P8's tree), short of the 0.8 ns aimed at.
 - The clock tree's second buffers add a stage on 76 branches; their skew
@@ -133,6 +116,8 @@ Noticed and left as they are:
   the tiles and SRAMs as black boxes (the tile passes its own).
 - The ECO stage suppresses STA-1651 while it reads the routed parasitics
   back onto nets that its buffers have split.
+- A SPEF written by the flow carries its date, so the handoff's SPEF sums
+  differ between runs whose views and GDS are byte for byte the same.
 
 ## Tools
 
