@@ -99,8 +99,11 @@ Noticed and left as they are:
 
 - The tile's Liberty views are written from its nominal-RC extraction, while
   the top's sign-off times at max and min RC; the tile's boundary slacks in
-  the flat timing check are large (P9: +1.958 ns into the tiles, +1.759 ns
+  the flat timing check are large (P12: +1.872 ns into the tiles, +1.583 ns
   out of them).
+- On the flow's extraction, the final report and the flat timing check read
+  0.05 to 0.1 ns less setup slack than `signoff`, which extracts the layout
+  again (P11, P12); the cause was not looked into.
 - The SRAM clock pins arrive 0.5 to 0.75 ns ahead of the register leaves
   (P8's tree), short of the 0.8 ns aimed at.
 - The clock tree's second buffers add a stage on 76 branches; their skew
