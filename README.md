@@ -62,6 +62,11 @@ end with status 0.
 | Top function after layout | gatesim, equivalence, RTL check | pass | runs P11, P11C, P12 (signoff) |
 | Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.8 mW; top 0.114%, tile 0.072% | runs P12, T8 (signoff) |
 | Current density, each supply net | DC limits of the technology LEF | top worst 0.352 of the limit (VSS Metal1), tile 0.166 (VDD Metal1) | runs P12 and T8, `check-current-density` |
+| Scan shift, every chain | all chains shift | tile 2 of 2 chains (689 and 690 bits); top 12 of 12 chains through the four tiles; each check fails a cut chain | runs P11, P11C, P12 (`check-tile-scan`, `check-top-scan`) |
+| Four-state reset | no control output unknown after reset | pass: `in_ready`, `out_valid` and the four tiles' `flag_valid` known on 400 edges after reset; tile `flag_valid` on 200 | runs P11, P11C, P12 (`check-reset-four-state`) |
+| TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | runs P11, P11C, P12 (`check-topmetal2`) |
+| Clock-tree fanout | Liberty's 8, on clocks too | pass, tile and top (`signoff` electrical: fanout items pass) | runs T8, P12 (signoff) |
+| Flat timing across the hierarchy | reported, no limit | P12: setup -0.114 ns slow (into tiles +1.872, out of tiles +1.583), hold +0.056 ns fast; the top's own report -0.114 / +0.056 ns, `signoff` -0.012 / +0.065 ns | run P12 (`check-flat-timing`) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, electrical and record open | runs P12, P11, P11C, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) (P12) |
 | Top utilization | 52% | 51.7% at the floorplan (synthesized cells over the core less tiles and halos); the floorplan check counts 44.3% of netlist cells (46.3% with repair buffers) over 1,108,574 um2 free of macros and keep-outs, and the two counts are not reconciled | runs P4, P5; `check-floorplan` on P11 and P12 |
 | Channels between tiles | at most 30 um | 22.68 um | `check-floorplan`, runs P11, P12 |
