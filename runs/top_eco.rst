@@ -618,7 +618,9 @@ buffer on the input and two ``sg13g2_buf_1`` fanout buffers of 0.75 and
 0.94 ns; the next endpoints have +0.018 ns), +0.024 ns at nominal, +0.044 ns
 hold at fast, and 8 pins over their load limit at slow (worst
 ``u_lists.u_list3_1.read_data[46]``, 0.36 pF against 0.30). No GDS or
-``signoff`` run was made of P10.
+``signoff`` run was made of P10. A ``make signoff`` of 30a3379 in a fresh
+clone, started beside it, was stopped in the top's route stage once this
+fault was found, and gave no figures.
 
 Run P11, corner SPEFs by their capacitance unit
 ===============================================
