@@ -12,6 +12,10 @@ LOGS := $(BUILD)/logs
 
 export FLOW_LEVEL := $(LEVEL)
 export FLOW_BUILD := $(BUILD)
+# A level with an ECO hook goes on from the final stage to the routed ECO, whose database is then its last.
+last_stage = $(if $(wildcard flow/$(1)/eco.tcl),7_eco,7_final)
+LAST := $(call last_stage,$(LEVEL))
+export FLOW_LAST_STAGE := $(LAST)
 # Yosys's abc can hang with a long TMPDIR
 export TMPDIR := /tmp
 
@@ -42,15 +46,17 @@ PLACE_KEY := $(call key,flow/steps/place.tcl $(SDC),$(PDN_KEY))
 CTS_KEY := $(call key,flow/steps/cts.tcl $(call LEVEL_FILES,clock),$(PLACE_KEY))
 ROUTE_KEY := $(call key,flow/steps/route.tcl flow/steps/global_repair.tcl flow/steps/detail_route.tcl,$(CTS_KEY))
 FINAL_KEY := $(call key,flow/steps/final.tcl flow/steps/rc_corners.tcl flow/steps/global_repair.tcl flow/steps/detail_route.tcl $(call LEVEL_FILES,eco),$(ROUTE_KEY))
-GDS_KEY := $(call key,flow/steps/gds.py,$(FINAL_KEY))
+ECO_KEY := $(call key,flow/steps/routed_eco.tcl flow/steps/eco_sizing.tcl,$(FINAL_KEY))
+STAGE_KEY_7_final := $(FINAL_KEY)
+STAGE_KEY_7_eco := $(ECO_KEY)
+GDS_KEY := $(call key,flow/steps/gds.py,$(STAGE_KEY_$(LAST)))
 
 # views come from the final database once it is current, else from the placement
-ABSTRACT_SOURCE ?= $(if $(wildcard $(call stamp,7_final,$(FINAL_KEY))),7_final,4_place)
+ABSTRACT_SOURCE ?= $(if $(wildcard $(call stamp,$(LAST),$(STAGE_KEY_$(LAST)))),$(LAST),4_place)
 
 # the abstract is keyed on the stage that it is written from
 STAGE_KEY_4_place := $(PLACE_KEY)
 STAGE_KEY_5_cts := $(CTS_KEY)
-STAGE_KEY_7_final := $(FINAL_KEY)
 ABSTRACT_KEY := $(call key,flow/steps/abstract.tcl $(SDC),$(STAGE_KEY_$(ABSTRACT_SOURCE)) $(ABSTRACT_SOURCE))
 
 $(call forget,1_synth.v,1_synth)
@@ -61,9 +67,10 @@ $(call forget,$(LEVEL).lef,5_abstract)
 $(call forget,5_cts.odb,5_cts)
 $(call forget,6_route.odb,6_route)
 $(call forget,7_final.odb,7_final)
+$(call forget,7_eco.odb,7_eco)
 $(call forget,$(LEVEL).gds,8_gds)
 
-.PHONY: synth floorplan pdn place abstract cts route final gds handoff flow clean
+.PHONY: synth floorplan pdn place abstract cts route final eco gds handoff flow clean
 synth: $(call stamp,1_synth,$(SYNTH_KEY))
 floorplan: $(call stamp,2_floorplan,$(FLOORPLAN_KEY))
 pdn: $(call stamp,3_pdn,$(PDN_KEY))
@@ -72,6 +79,7 @@ abstract: $(call stamp,5_abstract,$(ABSTRACT_KEY))
 cts: $(call stamp,5_cts,$(CTS_KEY))
 route: $(call stamp,6_route,$(ROUTE_KEY))
 final: $(call stamp,7_final,$(FINAL_KEY))
+eco: $(call stamp,7_eco,$(ECO_KEY))
 gds: $(call stamp,8_gds,$(GDS_KEY))
 flow: place
 
@@ -111,21 +119,27 @@ $(call stamp,7_final,$(FINAL_KEY)): $(call stamp,6_route,$(ROUTE_KEY))
 	$(CHECK_LOG) $(LOGS)/7_final.log 7_final
 	rm -f $(STAMPS)/7_final.* && touch $@
 
-$(call stamp,8_gds,$(GDS_KEY)): $(call stamp,7_final,$(FINAL_KEY))
+# the routed ECO: sizing on the final stage's extraction, and a route of the nets on the changed cells
+$(call stamp,7_eco,$(ECO_KEY)): $(call stamp,7_final,$(FINAL_KEY))
+	$(call timed,7_eco,$(call run,flow/steps/routed_eco.tcl,$(LOGS)/7_eco.log))
+	$(CHECK_LOG) $(LOGS)/7_eco.log 7_eco
+	rm -f $(STAMPS)/7_eco.* && touch $@
+
+$(call stamp,8_gds,$(GDS_KEY)): $(call stamp,$(LAST),$(STAGE_KEY_$(LAST)))
 	$(call timed,8_gds,klayout -zz -r flow/steps/gds.py > $(LOGS)/8_gds.log 2>&1 || { tail -n 30 $(LOGS)/8_gds.log; exit 1; })
 	$(CHECK_LOG) $(LOGS)/8_gds.log 8_gds
 	rm -f $(STAMPS)/8_gds.* && touch $@
 
-# the views that the level above or the chip reads, from the final database
+# the views that the level above or the chip reads, from the level's last database
 HANDOFF := $(BUILD)/handoff
 handoff:
 	$(MAKE) gds
-	$(MAKE) abstract ABSTRACT_SOURCE=7_final
+	$(MAKE) abstract ABSTRACT_SOURCE=$(LAST)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/$(LEVEL).gds $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_*.lib $(HANDOFF)/
-	cp $(BUILD)/7_final.v $(HANDOFF)/$(LEVEL).v
-	cp $(BUILD)/7_final.spef $(HANDOFF)/$(LEVEL).spef
-	for corner in slow fast; do cp $(BUILD)/7_final.$$corner.spef $(HANDOFF)/$(LEVEL).$$corner.spef; done
+	cp $(BUILD)/$(LAST).v $(HANDOFF)/$(LEVEL).v
+	cp $(BUILD)/$(LAST).spef $(HANDOFF)/$(LEVEL).spef
+	for corner in slow fast; do cp $(BUILD)/$(LAST).$$corner.spef $(HANDOFF)/$(LEVEL).$$corner.spef; done
 	cp $(SDC) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
@@ -251,14 +265,14 @@ CURRENTS ?= build/signoff/$(LEVEL)/ir
 LAYOUT ?= $(BUILD)/$(LEVEL).gds
 
 check-current-density:
-	CHECK_DATABASE=$(BUILD)/7_final.odb CHECK_CURRENTS=$(CURRENTS) $(OPENROAD_PYTHON) scripts/check_current_density.py \
+	CHECK_DATABASE=$(BUILD)/$(LAST).odb CHECK_CURRENTS=$(CURRENTS) $(OPENROAD_PYTHON) scripts/check_current_density.py \
 	    | tee $(BUILD)/reports/check_current_density.txt
 
 # a copy of the currents with one VDD wire far past its limit must fail on that net and layer alone
 check-current-density-fault:
 	mkdir -p build/faults
 	FAULT_SOURCE=$(CURRENTS) FAULT_TARGET=build/faults/currents python3 tests/cases/flow_scale_current.py
-	if CHECK_DATABASE=$(BUILD)/7_final.odb CHECK_CURRENTS=build/faults/currents $(OPENROAD_PYTHON) scripts/check_current_density.py \
+	if CHECK_DATABASE=$(BUILD)/$(LAST).odb CHECK_CURRENTS=build/faults/currents $(OPENROAD_PYTHON) scripts/check_current_density.py \
 	    > build/faults/check_current_density.txt; then \
 	    echo "check_current_density passed a current past the limit"; exit 1; fi
 	grep -q "^FAIL $$(cat build/faults/currents/scaled.txt):" build/faults/check_current_density.txt
@@ -280,7 +294,7 @@ check-topmetal2-fault:
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RESET_MODELS = $(CELL_MODELS)/sg13g2_udp.v $(foreach width,16 32 48,$(SRAM_MODELS)/RM_IHPSG13_1P_256x$(width)_c2_bm_bist.v) \
     $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-RESET_NETLIST_pi0_veto ?= build/pi0_veto/7_final.v
+RESET_NETLIST_pi0_veto ?= build/pi0_veto/$(call last_stage,pi0_veto).v
 RESET_NETLIST_pair_tile ?= build/pair_tile/7_final.v
 RESET_ITEMS_pi0_veto := 9
 RESET_ITEMS_pair_tile := 2
@@ -312,6 +326,7 @@ check-reset-four-state-fault:
 # checks of the routed top
 .PHONY: check-top-scan check-top-scan-fault
 TOP := build/pi0_veto
+TOP_LAST := $(call last_stage,pi0_veto)
 TOP_SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
 # The top's report lists its own chains 8 to 11. Chains 0 to 7 enter the tiles with no top flop in
@@ -328,18 +343,18 @@ top_scan_shift = mkdir -p $(TOP)/sim && \
 
 check-top-scan:
 	$(MAKE) LEVEL=pair_tile final
-	$(MAKE) LEVEL=pi0_veto final
-	$(call top_scan_shift,$(TOP)/7_final.v,scan_shift,$(TOP)/reports/scan_shift.txt)
+	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
+	$(call top_scan_shift,$(TOP)/$(TOP_LAST).v,scan_shift,$(TOP)/reports/scan_shift.txt)
 	! grep -q "^FAIL" $(TOP)/reports/scan_shift.txt
 	test $$(grep -c "^PASS chain" $(TOP)/reports/scan_shift.txt) -eq 12
 
 # a copy of the final top netlist with its own chain 9 cut must fail on that chain alone
 check-top-scan-fault:
 	$(MAKE) LEVEL=pair_tile final
-	$(MAKE) LEVEL=pi0_veto final
+	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
 	mkdir -p build/faults
 	FAULT_CHAIN=9 FAULT_MACRO_LEFS="$(foreach macro,$(TOP_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) $(TILE)/pair_tile.lef" \
-	    FAULT_SOURCE=$(TOP)/7_final.odb FAULT_TARGET=build/faults/7_final_top_cut.v $(OPENROAD) tests/cases/flow_cut_chain.tcl > build/faults/cut_top_chain.log
+	    FAULT_SOURCE=$(TOP)/$(TOP_LAST).odb FAULT_TARGET=build/faults/7_final_top_cut.v $(OPENROAD) tests/cases/flow_cut_chain.tcl > build/faults/cut_top_chain.log
 	$(call top_scan_shift,build/faults/7_final_top_cut.v,scan_shift_cut,build/faults/scan_shift_top.txt)
 	grep -q "^FAIL chain 9:" build/faults/scan_shift_top.txt
 	test $$(grep -c "^PASS chain" build/faults/scan_shift_top.txt) -eq 11
@@ -348,7 +363,7 @@ check-top-scan-fault:
 # flat timing of the top over the tiles' own netlists and parasitics, one corner a session, each
 # level's parasitics at that corner's RC
 .PHONY: check-flat-timing check-flat-timing-slow check-flat-timing-fast check-flat-timing-fault
-flat_inputs = FLAT_TOP_NETLIST=$(TOP)/7_final.v FLAT_TOP_PARASITICS=$(TOP)/7_final.$(1).spef \
+flat_inputs = FLAT_TOP_NETLIST=$(TOP)/$(TOP_LAST).v FLAT_TOP_PARASITICS=$(TOP)/$(TOP_LAST).$(1).spef \
     FLAT_TILE_NETLIST=$(TILE)/7_final.v FLAT_TILE_PARASITICS=$(TILE)/7_final.$(1).spef
 
 check-flat-timing:
@@ -357,7 +372,7 @@ check-flat-timing:
 
 check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%:
 	$(MAKE) LEVEL=pair_tile final
-	$(MAKE) LEVEL=pi0_veto final
+	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
 	FLAT_CORNER=$* $(call flat_inputs,$*) sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(TOP)/reports/flat_timing.$*.txt 2>&1 || \
 	    { tail -n 30 $(TOP)/reports/flat_timing.$*.txt; exit 1; }
 	grep -q "^PASS flat timing at $*$$" $(TOP)/reports/flat_timing.$*.txt
@@ -367,7 +382,7 @@ check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%:
 # missing parasitics of the top must stop the run, and so must the tile's parasitics read in their place
 check-flat-timing-fault:
 	$(MAKE) LEVEL=pair_tile final
-	$(MAKE) LEVEL=pi0_veto final
+	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
 	mkdir -p build/faults
 	if FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TOP_PARASITICS=build/faults/missing.spef sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl \
 	    > build/faults/flat_timing_missing.txt 2>&1; then echo "flat_timing passed without the top's parasitics"; exit 1; fi

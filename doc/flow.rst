@@ -73,10 +73,18 @@ Stages
        (without fill) written ahead of extraction, one extraction written
        at nominal and at each corner's RC, the corner, timing, skew and area
        reports
+   * - ``eco``
+     - ``flow/steps/routed_eco.tcl``, with ``flow/steps/eco_sizing.tcl``
+     - ``7_eco.odb``, ``7_eco.def``, ``7_eco.v``, ``7_eco.spef``,
+       ``7_eco.slow.spef``, ``7_eco.fast.spef``, ``reports/routed_eco*``
+     - only at a level that has an ``eco.tcl`` (the top): sizing on the final
+       stage's extraction for load and setup, room made in the rows, a route
+       of the nets on the changed and moved cells only, fill, extraction and
+       reports as in the final step (described below)
    * - ``gds``
      - ``flow/steps/gds.py``
      - ``LEVEL.gds``, ``reports/LEVEL.png``
-     - KLayout reads the DEF with the LEF views of the cells, SRAMs and
+     - KLayout reads the DEF of the level's last stage with the LEF views of the cells, SRAMs and
        hardened blocks, replaces every abstract by its drawn layout, fails on
        a cell without one, and writes the merged layout and its picture
    * - ``abstract``
@@ -455,6 +463,42 @@ the global routes), and the router cannot take up its own routes again
 (``DRT-1010`` at the wire ends that it extended at off-grid pins), so the
 whole design is routed afresh. The final step takes about as long as the
 route step.
+
+The repairs of that step judge the new routes by their global-route
+estimates, which on the paths that missed came out well short of the
+extraction: on run P12's final placement, global routes gave 0.117 pF where
+the extraction read 0.355 pF on one list register's output, and the worst
+setup slack read +0.170 ns on global routes against -0.114 ns extracted. The
+routed ECO stage (``make LEVEL=pi0_veto eco``, ``7_eco.*``) therefore repairs
+on the final stage's extraction and leaves the routing alone except where a
+cell changed:
+
+#. read the final database and its corner SPEFs; remove the fill; global
+   route every net, from which the incremental route starts
+#. give each driver over its load limit the next drive of its cell, or a
+   ``sg13g2_buf_8`` at its pin where it has none
+   (``reports/routed_eco_load.*``)
+#. for each endpoint under a setup target of 0.05 ns, worst first, try the
+   two next larger drives of every cell on its data path, one at a time on
+   the extracted parasitics, which a resized cell keeps; keep the trial that
+   gains most at the endpoint (at least 2 ps) without a worse total negative
+   slack or a hold slack below the hold margin
+#. make room in each grown cell's row by moving the neighbours on one side
+   along the row as far as the nearest gap, never past a fixed cell, a
+   blockage or the row's end; a trial on run P12's final database without
+   this put a grown register 250 um away, whose SRAM output then drove 0.14 pF
+   against its limit of 0.06 pF. The legalizer then runs with every other
+   cell held, and the stage stops if a held cell moved.
+#. take up the wires of every net on a changed or moved cell, route those
+   nets (incremental global route, then the detailed router, which keeps the
+   other nets' wires), antenna rounds as in the route step, fill, extraction
+   and the reports ``reports/routed_eco.*``; the stage stops on any routing
+   violation
+
+The flow's timing reads 0.05 to 0.1 ns below sign-off's on the same layout
+(runs P11 and P12), which the setup target leaves in hand. Sign-off, the GDS,
+the hand-off views and the top's own checks read the ``7_eco`` files; the
+tile has no ECO hook and keeps ``7_final``.
 
 Kit set-up
 ==========

@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/pi0_veto/1_synth.v"
-odb = "build/pi0_veto/7_final.odb"
+odb = "build/pi0_veto/7_eco.odb"
 gds = "build/pi0_veto/pi0_veto.gds"
 
 [[mode]]

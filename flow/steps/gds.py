@@ -37,7 +37,8 @@ lefdef.produce_inst_names = True
 lefdef.produce_cell_outlines = False
 
 layout = pya.Layout()
-layout.read(os.path.join(build, "7_final.def"), options)
+# the level's last database: the final stage's, or the routed ECO's where the level has one
+layout.read(os.path.join(build, os.environ["FLOW_LAST_STAGE"] + ".def"), options)
 top_index = layout.cell(top).cell_index()
 
 # each cell's abstract is replaced by its drawn layout

@@ -1,0 +1,161 @@
+# Routed ECO: the setup and load violations that the final stage's extraction still shows are
+# repaired on that extraction. Cells are sized (and a driver at its largest drive gets a buffer at
+# its pin), only the changed cells are legalized, and only the nets on them are routed again; every
+# other wire stays as the final stage laid it.
+source flow/lib/session.tcl
+source flow/steps/rc_corners.tcl
+source flow/steps/eco_sizing.tcl
+source flow/steps/detail_route.tcl
+
+# The flow's timing reads 0.05 to 0.1 ns below sign-off's on the same layout (runs P11 and P12), so
+# this target leaves sign-off that much more.
+set routed_eco_setup_target 0.05
+
+open_stage_corners 7_final $repair_corners
+set clock_tree_built 1
+load_constraints [lindex $modes 0]
+set_corner_layer_rc $repair_corners
+read_corner_parasitics $build/7_final $repair_corners
+set block [ord::get_db_block]
+hold_test_controls 0
+report_corner_timing $reports/routed_eco_before $repair_corners
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "routed_eco: before, setup [format %.3f $setup_before] ns, hold [format %.3f $hold_before] ns"
+
+# each instance's master, placement and status, to find what the repairs change
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# global routes of every net, from which the incremental route of the changed nets starts
+global_route -congestion_iterations 50 -allow_congestion
+global_route -start_incremental
+
+# Loads: each driver over its limit on the extraction takes the next drive, or a buffer at its pin.
+set load_buffer_cell sg13g2_buf_8
+set load_buffered [dict create]
+suppress_message STA 1651
+size_overloaded_drivers $reports/routed_eco_load routed_eco
+unsuppress_message STA 1651
+
+# Setup: cells on the paths that miss the target are sized on the extraction, one trial at a time, and a
+# size stays only where it gains at the endpoint without a loss in setup or hold anywhere else.
+size_for_setup $routed_eco_setup_target $hold_margin
+
+set setup_sized [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_sized [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "routed_eco: after sizing on the extraction, setup [format %.3f $setup_sized] ns, hold [format %.3f $hold_sized] ns"
+
+# changed and new instances, and the right edge of each changed one before it grew
+set changed {}
+set grown [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend changed $inst
+        continue
+    }
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        dict set grown $inst [expr {[lindex $location 0] + [[[ord::get_db] findMaster $master] getWidth]}]
+    }
+}
+puts "routed_eco: [llength $changed] instances changed or new"
+
+# room in the rows for the grown cells
+set shoved [make_room $grown]
+set shift_total 0
+dict for {inst shift} $shoved {
+    incr shift_total $shift
+}
+puts "routed_eco: [dict size $shoved] cells moved along their rows to make room, by\
+    [format %.2f [ord::dbu_to_microns $shift_total]] um in all"
+
+# the legalizer places the new cells and any grown cell without room; every other cell is held FIRM
+set free [dict create]
+foreach inst $changed {
+    dict set free [$inst getName] 1
+}
+dict for {inst shift} $shoved {
+    dict set free [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $free [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved {}
+set worst 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set location [lindex [dict get $before $name] 1]
+    if {$location eq [$inst getLocation]} continue
+    if {![dict exists $free $name]} {
+        error "routed_eco: $name moved although it was held"
+    }
+    lappend moved $inst
+    set distance [expr {abs([lindex $location 0] - [lindex [$inst getLocation] 0])
+        + abs([lindex $location 1] - [lindex [$inst getLocation] 1])}]
+    if {$distance > $worst} {
+        set worst $distance
+        set worst_name $name
+    }
+}
+puts "routed_eco: [llength $moved] cells moved, the farthest [format %.2f [ord::dbu_to_microns $worst]] um\
+    [expr {$worst ? "($worst_name)" : ""}]"
+
+# the wires of every net on a changed or moved cell are taken up, and those nets routed again
+set cleared 0
+set cleared_nets [dict create]
+foreach inst [concat $changed $moved] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $cleared_nets [$net getName]]} continue
+        dict set cleared_nets [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+}
+puts "routed_eco: [dict size $cleared_nets] nets on changed or moved cells, $cleared routed nets cleared"
+global_route -end_incremental -congestion_report_file $reports/routed_eco.congestion.rpt -allow_congestion
+
+set violations [route_in_detail routed_eco]
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# database, layout and netlist go out ahead of extraction, which drops the router's patches
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+write_verilog -remove_cells $fill_cells $build/7_eco.v
+
+extract_corner_parasitics $build/7_eco $repair_corners
+hold_test_controls 0
+report_corner_timing $reports/routed_eco $repair_corners
+report_placed_timing $reports/routed_eco
+tee -file $reports/routed_eco.clock.txt -quiet {report_clock_skew -digits 3}
+tee -file $reports/routed_eco.area.txt -quiet {report_design_area}
+if {$violations} {
+    error "routed_eco: $violations routing violations, see $reports/routed_eco.drc.rpt"
+}
+puts "saved 7_eco"
