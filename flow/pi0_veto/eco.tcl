@@ -133,113 +133,15 @@ unsuppress_message STA 1651
 
 # Drivers still over their load limit on the routed parasitics, whose nets run round the SRAM rows
 # further than their Steiner estimates (run P9: 14 pins at slow with max RC, worst
-# u_lists.u_list0_0.read_data[27] with 388.5 fF against 300), take the next drive of their cell.
-# Every line of the report must parse, and a pin still over after three rounds stops the stage.
-proc load_violators {round} {
-    set file $::reports/eco_load_violators.$round.txt
-    tee -file $file -quiet {report_check_types -max_capacitance -violators}
-    set handle [open $file]
-    set lines [split [read $handle] \n]
-    close $handle
-    set pins {}
-    foreach line $lines {
-        set line [string trim $line]
-        if {$line eq "" || $line eq "max capacitance" || [regexp {^-+$} $line]
-            || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line]} continue
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-            error "eco: unparsed line in $file: $line"
-        }
-        lappend pins $pin
-    }
-    return $pins
-}
-
-proc next_drive {master} {
-    if {![regexp {^(.+)_([0-9]+)$} [$master getName] -> base drive]} {
-        return ""
-    }
-    for {set size [expr {$drive + 1}]} {$size <= 16} {incr size} {
-        set cell ${base}_$size
-        if {[[ord::get_db] findMaster $cell] eq "NULL"} continue
-        set usable 1
-        foreach pattern $::dont_use_cells {
-            if {[string match $pattern $cell]} {
-                set usable 0
-            }
-        }
-        if {$usable} {
-            return $cell
-        }
-    }
-    return ""
-}
-
-proc size_overloaded_drivers {} {
-    set by_name [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set by_name [string map {\\ {}} [$inst getName]] $inst
-    }
-    for {set round 1} {$round <= 3} {incr round} {
-        set pins [lmap pin [load_violators $round] {
-            if {[dict exists $::load_buffered $pin]} continue
-            set pin
-        }]
-        if {![llength $pins]} {
-            puts "eco: no driver over its load limit after [expr {$round - 1}] rounds,\
-                [dict size $::load_buffered] buffered and judged after the route"
-            return
-        }
-        set sized 0
-        set buffered 0
-        foreach pin $pins {
-            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-            if {![dict exists $by_name $name]} {
-                error "eco: driver $pin over its load limit is no instance"
-            }
-            set inst [dict get $by_name $name]
-            set cell [next_drive [$inst getMaster]]
-            if {$cell ne ""} {
-                # one lib cell of the name, of any corner's library: the timer takes its twin at the others
-                replace_cell [get_cells $name] [lindex [get_lib_cells $cell] 0]
-                incr sized
-                continue
-            }
-            # At its largest drive, the cell gets a buffer beside it that drives the net's loads. The
-            # net's routed parasitics stay on the driver's side until it is routed again, so the pin
-            # still reads over its limit here, and is judged after the route.
-            if {[dict exists $::load_buffered $pin]} {
-                continue
-            }
-            # the buffer goes at the driver's pin: at the origin of an SRAM it stood hundreds of um
-            # from the pin (run P11, u_lists.u_list0_1.u_macro/A_DOUT[46] at 165 fF against 64 fF)
-            set net [get_nets -of_objects [get_pins $pin]]
-            set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
-            set iterm [$inst findITerm $pin_name]
-            if {$iterm eq "NULL"} {
-                error "eco: no pin $pin_name on [$inst getName]"
-            }
-            set box [$iterm getBBox]
-            set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-            set index [dict size $::load_buffered]
-            insert_buffer -buffer_cell $::load_buffer_cell -net $net -location $location \
-                -buffer_name eco_load_$index -net_name eco_load_net_$index
-            dict set ::load_buffered $pin eco_load_$index
-            incr buffered
-        }
-        puts "eco: load round $round, $sized drivers sized up, $buffered buffered"
-    }
-    set left [lmap pin [load_violators 4] {
-        if {[dict exists $::load_buffered $pin]} continue
-        set pin
-    }]
-    if {[llength $left]} {
-        error "eco: [llength $left] drivers still over their load limit after three rounds: [lrange $left 0 4]"
-    }
-}
+# u_lists.u_list0_0.read_data[27] with 388.5 fF against 300), take the next drive of their cell, or a
+# buffer at the pin at the largest drive (flow/steps/eco_sizing.tcl). Every line of the report must
+# parse, and a pin still over after three rounds stops the stage. The buffer goes at the driver's pin:
+# at the origin of an SRAM it stood hundreds of um from the pin (run P11,
+# u_lists.u_list0_1.u_macro/A_DOUT[46] at 165 fF against 64 fF).
+source flow/steps/eco_sizing.tcl
 set load_buffer_cell sg13g2_buf_8
 set load_buffered [dict create]
-size_overloaded_drivers
+size_overloaded_drivers $reports/eco_load_violators eco_load
 
 # Shift mode times the removal of rst_n at the reset synchronizer, whose release the functional
 # constraints leave untimed (run P5E: -0.019 ns at fast), so the hold repair here and on the new global

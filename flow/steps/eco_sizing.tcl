@@ -1,6 +1,6 @@
-# Sizing on extracted parasitics, for the routed ECO. A resized cell keeps its nets' extracted
-# parasitics, so each trial below is timed on the routed wires; the nets on a changed cell are
-# routed again afterwards and extracted.
+# Sizing on extracted parasitics, for the final stage's ECO and the routed ECO. A resized cell keeps
+# its nets' extracted parasitics, so each trial below is timed on the routed wires; the nets on a
+# changed cell are routed again afterwards and extracted.
 
 # drivers over their load limit, from the timer's report; every line of it must parse
 proc load_violators {file} {

@@ -9,18 +9,8 @@ if {[file exists flow/$level/eco.tcl]} {
     source flow/$level/eco.tcl
 }
 
-# database, layout and netlist go out ahead of extraction, which drops the router's patches
-write_db $build/7_final.odb
-write_def $build/7_final.def
-write_verilog -remove_cells $fill_cells $build/7_final.v
-
-# one extraction, written at nominal (7_final.spef) and at each corner's RC (7_final.CORNER.spef)
+# database, layout, netlist, and one extraction written at nominal (7_final.spef) and at each corner's
+# RC (7_final.CORNER.spef), with the reports
 source flow/steps/rc_corners.tcl
-extract_corner_parasitics $build/7_final $repair_corners
-
-hold_test_controls 0
-report_corner_timing $reports/final $repair_corners
-report_placed_timing $reports/final
-tee -file $reports/final.clock.txt -quiet {report_clock_skew -digits 3}
-tee -file $reports/final.area.txt -quiet {report_design_area}
+save_routed_stage 7_final final
 puts "saved 7_final"

@@ -72,3 +72,18 @@ proc set_corner_layer_rc {corner_list} {
     puts "rc_corners: $set_lines settings of $::rc_script at [join $corner_list {, }],\
         capacitance times [join [lmap corner $corner_list {set ::rc_capacitance_factor($corner)}] {, }]"
 }
+
+# A routed stage's outputs: database, DEF and netlist (without fill) go out ahead of extraction, which
+# drops the router's patches; then one extraction at each corner's RC, and the timing, skew and area
+# reports named REPORT.
+proc save_routed_stage {stage report} {
+    write_db $::build/$stage.odb
+    write_def $::build/$stage.def
+    write_verilog -remove_cells $::fill_cells $::build/$stage.v
+    extract_corner_parasitics $::build/$stage $::repair_corners
+    hold_test_controls 0
+    report_corner_timing $::reports/$report $::repair_corners
+    report_placed_timing $::reports/$report
+    tee -file $::reports/$report.clock.txt -quiet {report_clock_skew -digits 3}
+    tee -file $::reports/$report.area.txt -quiet {report_design_area}
+}

@@ -144,17 +144,7 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# database, layout and netlist go out ahead of extraction, which drops the router's patches
-write_db $build/7_eco.odb
-write_def $build/7_eco.def
-write_verilog -remove_cells $fill_cells $build/7_eco.v
-
-extract_corner_parasitics $build/7_eco $repair_corners
-hold_test_controls 0
-report_corner_timing $reports/routed_eco $repair_corners
-report_placed_timing $reports/routed_eco
-tee -file $reports/routed_eco.clock.txt -quiet {report_clock_skew -digits 3}
-tee -file $reports/routed_eco.area.txt -quiet {report_design_area}
+save_routed_stage 7_eco routed_eco
 if {$violations} {
     error "routed_eco: $violations routing violations, see $reports/routed_eco.drc.rpt"
 }
