@@ -319,6 +319,28 @@ standard-cell area of the level without macros and fill.
      - 0 (router and sign-off DRC)
      - 601,171 (sign-off)
      - final 2,232 s (6 threads), sign-off about 19 min (8 jobs, beside other runs)
+   * - R1
+     - ``pi0_veto``
+     - routed ECO's first form (not committed), on P12's final database
+     - routed ECO, extracted
+     - +0.119 (from -0.114)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - R2
+     - ``pi0_veto``
+     - 40443b4's routed ECO, on P12's final database
+     - routed ECO, extracted; signoff parasitics, corners, slack, electrical
+     - +0.105; +0.179 signoff
+     - 0
+     - +0.056 (fast); +0.065 signoff
+     - 0
+     - 0 (router)
+     - not recorded
+     - about 20 min (6 threads)
    * - B1
      - bench
      - cae67b6, then 06ebb72

@@ -767,3 +767,70 @@ detailed routes would close both, but the router cannot take up its own
 routes for such a repair (``DRT-1010``), so that needs either a way to
 reroute only the touched nets or load and sizing margins on the estimates
 for the drivers that showed the shortfall.
+
+Routed ECO trials R1 and R2
+===========================
+
+Before the ECO's repairs were changed again, the shortfall of the estimates
+was measured on P12's final placement: its final database with every signal
+wire taken up, global routed with the route stage's layer adjustments, and
+the loads and slack read from those routes against the final extraction at
+slow with max RC, in one scratch session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net's driver
+     - Extracted wire (pF)
+     - Global route (pF)
+   * - ``u_lists.u_list3_1.read_data[44]`` (list register)
+     - 0.383
+     - 0.268
+   * - ``u_lists.u_list3_1.read_data[46]``
+     - 0.355
+     - 0.118
+   * - ``_26232_`` (``sg13g2_inv_1``)
+     - 0.332
+     - 0.154
+   * - ``fanout8656`` (``sg13g2_buf_1``, on the ``in_data[4]`` path)
+     - 0.163
+     - 0.109
+   * - ``_25726_`` (``sg13g2_nand2_1``, on the collector's worst path)
+     - 0.142
+     - 0.056
+
+The worst setup slack read +0.170 ns on the global routes and -0.114 ns
+extracted. No margin on the estimates covers ratios of 1.4 to 3, so the
+repairs now run on the extraction itself, in a stage after the final one
+(``flow/steps/routed_eco.tcl``, ``make LEVEL=pi0_veto eco``), which changes
+only the cells that need it and routes only their nets. The router, which
+could not take up its own routes in P5, kept every other net's wires here.
+
+Both trials read P12's final database (8cf1e9e) in a scratch folder.
+
+- R1, the stage's first form (not committed): 10 drivers sized for load and
+  6 cells for setup (``sg13g2_buf_1`` to ``_4`` and ``sg13g2_nand2_1`` to
+  ``_2`` on the paths of the collector queue and of ``in_data[4]``), in 77
+  trials; the flow's timing went from -0.114 to +0.131 ns before routing.
+  With every other cell held, the legalizer moved all 16 grown cells, some
+  far: ``u_lists.u_list3_1.read_data[14]`` by 250 um, two inverters by about
+  100 um. The route of the 47 nets on them ended with 0 violations after one
+  antenna round, and the extraction read +0.119 ns setup at slow and
+  +0.054 ns hold at fast, but the SRAM output ``u_lists.u_list3_1.u_macro/A_DOUT[14]``
+  now drove 0.14 pF against its limit of 0.06 pF, on its new route to the
+  moved register.
+- R2 (the scripts of 40443b4): the same sizes, and room made in each grown
+  cell's row by moving neighbours along it. 60 cells moved by 38.88 um in
+  all, the farthest 1.92 um; 162 nets were routed again, from 1,186
+  violations after the router's first pass to 0 after its fifth, with no
+  antenna round, in about 20 minutes in all. The extraction read +0.105 ns
+  setup at slow (TNS 0) and +0.056 ns hold at fast, with no pin over its
+  load limit; the flow's fanout report lists the same seven pins as P12's
+  final report, which sign-off's fanout check passes.
+
+``signoff run signoff/pi0_veto.toml --only parasitics,corners,slack,electrical``
+on R2's database (in a scratch clone of 40443b4, with P12's tile) passed
+parasitics and corners and read setup +0.179 ns and hold +0.065 ns; slack and
+electrical then failed on one item each, the pending rows for the top's slack
+and load, under which nothing failed any more, so those rows were removed
+(60ac678). The other groups were not run on R2.
