@@ -834,3 +834,19 @@ parasitics and corners and read setup +0.179 ns and hold +0.065 ns; slack and
 electrical then failed on one item each, the pending rows for the top's slack
 and load, under which nothing failed any more, so those rows were removed
 (60ac678). The other groups were not run on R2.
+
+Run P13
+=======
+
+P13 is ``make signoff`` from a fresh clone of e522e85, whose flow is P12's
+(8cf1e9e; the commits between them change records and documents only). It
+rebuilt both levels from nothing with ``SIGNOFF_CORES=6`` to 8 beside other
+runs. The tile's GDS is the same as in T8 and P11 to P12 (SHA-256
+``b1003cff...``) and it passed sign-off again. The top's synthesized
+netlist, final DEF and netlist, GDS, LEF and slow Liberty view are byte for
+byte those of P12, and ``signoff`` gave the same verdict and figures: OPEN,
+27 checks passed, setup -0.0117 ns on one endpoint, hold +0.0647 ns, power
+115.8 mW, with slack, electrical and record open. The top's route stage took
+2,582 s and its final stage 2,446 s here, against 1,929 s and 2,232 s in
+P12, since another run shared the machine. So P12's figures are reproduced
+from a clean checkout.
