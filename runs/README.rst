@@ -341,6 +341,39 @@ standard-cell area of the level without macros and fill.
      - 0 (router)
      - not recorded
      - about 20 min (6 threads)
+   * - P13
+     - ``pi0_veto``
+     - e522e85 (P12's flow), ``make signoff`` from a fresh clone
+     - ECO, routed, extracted, GDS, signoff (OPEN), own checks
+     - -0.114 final (max RC); -0.012 signoff, 1 endpoint
+     - -1.006 final; -0.012 signoff
+     - +0.056 final, +0.065 signoff (fast, min RC)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 601,171 (sign-off)
+     - route 2,582 s, final 2,446 s (6 threads, beside another run); byte for byte P12
+   * - P14
+     - ``pi0_veto``
+     - f80206d, ``make signoff`` from a fresh clone
+     - final, routed ECO, extracted, GDS, signoff (OPEN, record only), own checks
+     - +0.105 routed ECO (max RC); +0.179 signoff
+     - 0
+     - +0.056 routed ECO, +0.065 signoff (fast, min RC)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 601,221 (sign-off)
+     - route 2,626 s, final 2,522 s (beside another run), routed ECO 471 s, GDS 16 s (6 threads); sign-off with 6 jobs
+   * - P14R
+     - ``pi0_veto``
+     - f80206d, P14's build, ``signoff run --record`` in the project's folder
+     - signoff (PASS, 30 checks; record written)
+     - +0.179 signoff
+     - 0
+     - +0.065 signoff
+     - 0
+     - 0 (sign-off DRC)
+     - 601,221 (sign-off)
+     - about 23 min (8 jobs, beside P14's own checks)
    * - B1
      - bench
      - cae67b6, then 06ebb72
@@ -356,7 +389,7 @@ standard-cell area of the level without macros and fill.
 Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
 ``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst`` and
 ``top_eco.rst``. The pictures are ``pair_tile_route.png`` (T4, routed) and
-``pi0_veto_route.png`` (P12, routed), both written by the flow's GDS step,
+``pi0_veto_route.png`` (P14, routed), both written by the flow's GDS step,
 ``pi0_veto_p8_route_stage.png`` (P8's routed route-stage database, before
 its ECO stage, written by ``scripts/stage_picture.py`` from a DEF of
 ``6_route.odb``),

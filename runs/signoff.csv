@@ -13,3 +13,18 @@ pair_tile,setup_slack_ns,0.674553
 pair_tile,synth_cells,19377
 pair_tile,timed_endpoints,5458
 pair_tile,wire_length_um,719365
+pi0_veto,bench_window_latency_cycles,150
+pi0_veto,bench_window_period_cycles,72
+pi0_veto,cell_area_um2,601221
+pi0_veto,core_area_um2,4.36394e+06
+pi0_veto,die_area_um2,4.48084e+06
+pi0_veto,excepted_endpoints,8
+pi0_veto,exceptions,6
+pi0_veto,hold_slack_ns,0.064822
+pi0_veto,max_delays_ns,7.5
+pi0_veto,period_ns,7.5
+pi0_veto,power_mw,115.8
+pi0_veto,setup_slack_ns,0.178725
+pi0_veto,synth_cells,30208
+pi0_veto,timed_endpoints,21110
+pi0_veto,wire_length_um,2.35324e+06

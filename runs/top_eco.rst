@@ -840,8 +840,8 @@ Run P13
 
 P13 is ``make signoff`` from a fresh clone of e522e85, whose flow is P12's
 (8cf1e9e; the commits between them change records and documents only). It
-rebuilt both levels from nothing with ``SIGNOFF_CORES=6`` to 8 beside other
-runs. The tile's GDS is the same as in T8 and P11 to P12 (SHA-256
+rebuilt both levels from nothing with ``SIGNOFF_CORES=8``, beside another
+run. The tile's GDS is the same as in T8 and P11 to P12 (SHA-256
 ``b1003cff...``) and it passed sign-off again. The top's synthesized
 netlist, final DEF and netlist, GDS, LEF and slow Liberty view are byte for
 byte those of P12, and ``signoff`` gave the same verdict and figures: OPEN,
@@ -850,3 +850,31 @@ byte those of P12, and ``signoff`` gave the same verdict and figures: OPEN,
 2,582 s and its final stage 2,446 s here, against 1,929 s and 2,232 s in
 P12, since another run shared the machine. So P12's figures are reproduced
 from a clean checkout.
+
+Runs P14 and P14R
+=================
+
+P14 is ``make signoff`` from a fresh clone of f80206d, the flow with the
+routed ECO stage and one copy of the load repair. Both levels were rebuilt
+from nothing (``SIGNOFF_CORES=6``, beside P13 until P13 ended). The tile's
+GDS is again ``b1003cff...`` and it passed sign-off. The top's final DEF and
+netlist are byte for byte P12's, and its ``7_eco`` DEF and netlist byte for
+byte R2's. The routed ECO stage took 471 s: 16 cells changed (10 for load, 6
+for setup), 60 neighbours moved along their rows (farthest 1.92 um), 162 nets
+routed again with 0 violations, and its extraction read +0.105 ns setup at
+slow with max RC and +0.056 ns hold at fast with min RC, with no pin over its
+load limit. ``signoff`` on the top then passed 29 checks and left only the
+record open (no top row in ``runs/signoff.csv`` yet): setup +0.179 ns, hold
++0.065 ns, power 115.8 mW, IR drop 0.114%, clock-pin slew 60 ps. The own
+checks passed and failed their faulty cases: current density worst 0.350 of
+the limit (VSS Metal1), scan shift through 12 of 12 chains, four-state reset,
+TopMetal2 unused, floorplan and channels; the flat timing check read
++0.155 ns setup at slow (+1.868 ns into the tiles, +1.583 ns out of them) and
++0.056 ns hold at fast. ``make signoff`` ran to its end.
+
+P14R is ``signoff run signoff/pi0_veto.toml --record -j 8`` on P14's build,
+run from the project's own folder so that the lock check compared the locked
+limits, with the pending rows for the record and for the clean-clone rebuild
+removed. It ended ``SIGNOFF PASS pi0_veto`` with 30 checks passed; frozen,
+rebuilt and faults are not applicable, and the record check wrote the 15
+figures of the top to ``runs/signoff.csv`` instead of comparing them.
