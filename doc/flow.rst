@@ -157,9 +157,9 @@ scales from its earlier calls (run P10). In run P9, timed at nominal, the top's 
 of setup slack where sign-off read -0.218 ns. The abstract still reads the
 nominal file, so the tile's views are those of nominal RC.
 
-The abstract is written from ``ABSTRACT_SOURCE``. Its default is
-``7_final`` when the final stage's stamp is current and ``4_place``
-otherwise, so a level that has not been routed still gets views for the level
+The abstract is written from ``ABSTRACT_SOURCE``. Its default is the
+level's last stage (``7_eco`` at the top, ``7_final`` at the tile) when that
+stage's stamp is current and ``4_place`` otherwise, so a level that has not been routed still gets views for the level
 above. Each corner is written in a session of its own, since with several
 corners loaded every view gets the slow corner's clock-to-output delay. The
 test controls are released and the derates removed, because the level above
@@ -250,7 +250,8 @@ Handoff
 =======
 
 ``make LEVEL=... handoff`` builds the level through ``gds``, writes the
-abstract with ``ABSTRACT_SOURCE=7_final`` and collects what the level above
+abstract from the level's last stage (``7_eco`` at the top, ``7_final`` at
+the tile) and collects what the level above
 or the chip reads into ``build/LEVEL/handoff/``. The folder is emptied first.
 
 .. list-table::
@@ -263,9 +264,9 @@ or the chip reads into ``build/LEVEL/handoff/``. The folder is emptied first.
    * - ``LEVEL.lef``, ``LEVEL_CORNER.lib``
      - the abstract from the final database, three corners
    * - ``LEVEL.v``
-     - ``7_final.v``
+     - the last stage's netlist (``7_eco.v`` or ``7_final.v``)
    * - ``LEVEL.spef``, ``LEVEL.slow.spef``, ``LEVEL.fast.spef``
-     - ``7_final.spef`` (nominal RC) and the corner files
+     - the last stage's SPEF at nominal RC and its corner files
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``constraints/``
    * - ``SHA256SUMS``
@@ -687,6 +688,9 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
        must be reported. The slacks are reported and not held to a limit.
      - ``check-flat-timing-fault``: a missing top SPEF must fail as a missing
        input, and the tile's SPEF read in its place must fail the annotation.
+
+At the top, the final database, netlist and SPEF that these checks read are
+those of the routed ECO (``7_eco.*``); at the tile they are ``7_final.*``.
 
 No SDC of either level sets a maximum transition (``set_max_transition``,
 with ``-clock_path`` or otherwise), so there is no clock-path slew limit to
