@@ -374,6 +374,17 @@ standard-cell area of the level without macros and fill.
      - 0 (sign-off DRC)
      - 601,221 (sign-off)
      - about 23 min (8 jobs, beside P14's own checks)
+   * - P14V
+     - ``pi0_veto``
+     - f80206d, P14's build, ``signoff run`` in the project's folder
+     - signoff (PASS, 31 checks, record compared)
+     - +0.179 signoff
+     - 0
+     - +0.065 signoff
+     - 0
+     - 0 (sign-off DRC)
+     - 601,221 (sign-off)
+     - about 22 min (10 jobs, beside CI)
    * - B1
      - bench
      - cae67b6, then 06ebb72

@@ -878,3 +878,9 @@ limits, with the pending rows for the record and for the clean-clone rebuild
 removed. It ended ``SIGNOFF PASS pi0_veto`` with 30 checks passed; frozen,
 rebuilt and faults are not applicable, and the record check wrote the 15
 figures of the top to ``runs/signoff.csv`` instead of comparing them.
+
+P14V is the same ``signoff run`` on P14's build without ``--record``, after the
+top's figures had been committed to ``runs/signoff.csv``. It ended
+``SIGNOFF PASS pi0_veto`` with 31 checks passed, the record check among them
+(17 of 17 figures within their bounds); frozen, rebuilt and faults are not
+applicable. Its lines are in ``pi0_veto_signoff.txt``.

@@ -27,8 +27,10 @@ described in [runs/README.rst](runs/README.rst), and the top's latest runs in
 views each time. The top is signed off at commit f80206d: `signoff run
 signoff/pi0_veto.toml --record` on the build of run P14 ended `SIGNOFF PASS`
 with 30 checks passed (run P14R, in the project's own folder, where the lock
-check compares the locked limits); that run wrote the top's figures to
-[runs/signoff.csv](runs/signoff.csv), so its record check was not applicable.
+check compares the locked limits), and wrote the top's figures to
+[runs/signoff.csv](runs/signoff.csv). The same run without `--record` (P14V)
+then ended `SIGNOFF PASS pi0_veto` with 31 checks passed, the record among
+them; frozen, rebuilt and faults are not applicable.
 
 Run P14 is `make signoff` from a fresh clone of f80206d, the flow with the
 top's routed ECO stage (`7_eco`). It rebuilt both levels from nothing, ran
@@ -66,7 +68,7 @@ trial R2 on P12's final database gave the same DEF and netlist as P14.
 | TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | runs P11 to P14 (`check-topmetal2`) |
 | Clock-tree fanout | Liberty's 8, on clocks too | pass, tile and top (`signoff` electrical: fanout items pass) | runs T8, P14 (signoff) |
 | Flat timing across the hierarchy | reported, no limit | P14: setup +0.155 ns slow (into tiles +1.868, out of tiles +1.583), hold +0.056 ns fast (into tiles +0.223, out of them +0.259); the top's own report of the routed ECO +0.105 / +0.056 ns, `signoff` +0.179 / +0.065 ns. P12: -0.114 / +0.056 flat, the same as its final report | runs P14, P12 (`check-flat-timing`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, rebuilt and faults not applicable; the record written by this run) | run P14R, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt); P14 (OPEN on the record alone, before it was written) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, record included (frozen, rebuilt and faults not applicable) | run P14V, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt); P14R (PASS, 30, writing the record); P14 (OPEN on the record alone, before it was written) |
 | Top utilization | 52% | 51.7% at the floorplan (synthesized cells over the core less tiles and halos); the floorplan check counts 44.3% of netlist cells (46.3% with repair buffers) over 1,108,574 um2 free of macros and keep-outs, and the two counts are not reconciled | runs P4, P5; `check-floorplan` on P11, P12 and P14 |
 | Channels between tiles | at most 30 um | 22.68 um | `check-floorplan`, runs P11, P12, P14 |
 | Outline | 4:1 strip | 4233.60 x 1058.40 um (4.0:1) | runs P4 to P14 |
@@ -75,7 +77,7 @@ What is closed: the specification, interface reference and design review;
 the reference model; the RTL of both levels, frozen; the twelve-run
 self-checking bench with coverage and mutants; constraints by level and mode;
 the tile through GDS to `SIGNOFF PASS`; the top through its routed ECO to GDS
-and `SIGNOFF PASS` (P14R), with no router or DRC violation, setup, hold,
+and `SIGNOFF PASS` (P14R, P14V), with no router or DRC violation, setup, hold,
 load, slew and fanout met at every corner, its function after layout
 (gatesim, equivalence, the RTL check), power, IR drop, clock tree, current
 density, TopMetal2, scan shift through all twelve chains and the four-state
