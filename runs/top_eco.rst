@@ -870,7 +870,7 @@ checks passed and failed their faulty cases: current density worst 0.350 of
 the limit (VSS Metal1), scan shift through 12 of 12 chains, four-state reset,
 TopMetal2 unused, floorplan and channels; the flat timing check read
 +0.155 ns setup at slow (+1.868 ns into the tiles, +1.583 ns out of them) and
-+0.056 ns hold at fast. ``make signoff`` ran to its end.
++0.056 ns hold at fast. ``make signoff`` ran to its end, and its log holds no make error.
 
 P14R is ``signoff run signoff/pi0_veto.toml --record -j 8`` on P14's build,
 run from the project's own folder so that the lock check compared the locked

@@ -36,7 +36,7 @@ Run P14 is `make signoff` from a fresh clone of f80206d, the flow with the
 top's routed ECO stage (`7_eco`). It rebuilt both levels from nothing, ran
 `signoff` on each (tile `SIGNOFF PASS`; top `SIGNOFF OPEN` with 29 checks
 passed and only the record open, since the record had not yet been written)
-and every own check, and ended with status 0. Its top timing is setup
+and every own check, and its log ends with no make error. Its top timing is setup
 +0.179 ns and hold +0.065 ns in `signoff`, and +0.105 ns and +0.056 ns in the
 flow's own report of the routed ECO. Its final stage is byte for byte that of
 run P12, and run P13, `make signoff` from a fresh clone of e522e85 (P12's
