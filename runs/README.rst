@@ -359,7 +359,7 @@ standard-cell area of the level without macros and fill.
      - +0.105 routed ECO (max RC); +0.179 signoff
      - 0
      - +0.056 routed ECO, +0.065 signoff (fast, min RC)
-     - 0
+     - 0 (route stage; routed ECO's global route not reported)
      - 0 (router and sign-off DRC)
      - 601,221 (sign-off)
      - route 2,626 s, final 2,522 s (beside another run), routed ECO 471 s, GDS 16 s (6 threads); sign-off with 6 jobs
@@ -385,6 +385,17 @@ standard-cell area of the level without macros and fill.
      - 0 (sign-off DRC)
      - 601,221 (sign-off)
      - about 22 min (10 jobs, beside CI)
+   * - T14V
+     - ``pair_tile``
+     - f80206d, P14's tile build, ``signoff run`` in the project's folder
+     - signoff (PASS, 28 checks, lock and record compared)
+     - +0.675 signoff
+     - 0
+     - +0.084 signoff
+     - 0
+     - 0 (sign-off DRC)
+     - 265,650 (sign-off)
+     - about 6 min (10 jobs)
    * - B1
      - bench
      - cae67b6, then 06ebb72

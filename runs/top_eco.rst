@@ -884,3 +884,65 @@ top's figures had been committed to ``runs/signoff.csv``. It ended
 ``SIGNOFF PASS pi0_veto`` with 31 checks passed, the record check among them
 (17 of 17 figures within their bounds); frozen, rebuilt and faults are not
 applicable. Its lines are in ``pi0_veto_signoff.txt``.
+
+P14's figures by mode and corner
+--------------------------------
+
+From P14V's report (``signoff``, slow with max RC, fast with min RC), in ns.
+The design is full size: four ``pair_tile`` instances and twelve SRAMs, 34,309
+placed cells at the top and 89,286 over both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - ``slow_1p08V_125C``
+     - +0.179
+     - +0.194
+   * - func
+     - ``typ_1p20V_25C``
+     - +1.831
+     - +0.114
+   * - func
+     - ``fast_1p32V_m40C``
+     - +2.571
+     - +0.065
+   * - shift
+     - ``slow_1p08V_125C``
+     - +25.156
+     - +0.194
+   * - shift
+     - ``typ_1p20V_25C``
+     - +26.947
+     - +0.114
+   * - shift
+     - ``fast_1p32V_m40C``
+     - +27.985
+     - +0.065
+
+Global routing in P14's route stage ended with 0 overflow on every layer, as
+did the global route of its final stage's ECO. The routed ECO's own global
+route runs without ``-verbose`` and its overflow was not reported; its
+detailed route ended with 0 violations, and sign-off's routing and DRC checks
+passed.
+
+The SRAM clock pins on P14's routed ECO database, measured in a scratch
+timing session (slow with max RC, functional mode), arrive 0.505 to 0.722 ns
+ahead of the median register leaf (2.743 ns over 4,642 register clock pins),
+against about 0.8 ns in design review DR-12; the tree step aimed them at
+1.953 ns. Hold is met with buffers instead. This is listed as pending.
+
+Two earlier starts of P14's ``make signoff``, from clones of 40443b4 and of
+60ac678, were stopped in the tile's stages, before any figure, so that the
+run would start from a commit with the updated pending rows and then with one
+copy of the load repair; neither left a result.
+
+T14V is ``signoff run signoff/pair_tile.toml`` on P14's tile build from the
+project's own folder, so that the lock check compared the locked limits. It
+ended ``SIGNOFF PASS pair_tile`` with 28 checks passed, the record among them;
+frozen, macros, rebuilt, levels, goals and faults are not applicable. Its
+lines are in ``pair_tile_signoff.txt``.

@@ -24,7 +24,8 @@ described in [runs/README.rst](runs/README.rst), and the top's latest runs in
 [runs/top_eco.rst](runs/top_eco.rst). The RTL is frozen at commit 6671655
 (see the specification, section RTL freeze). `pair_tile` is signed off:
 `SIGNOFF PASS` in runs T4 to T6 and again in T8 and P11 to P14, the same
-views each time. The top is signed off at commit f80206d: `signoff run
+views each time, and in T14V (`signoff` on P14's tile build in the project's
+own folder, lock compared): 28 checks passed, record included. The top is signed off at commit f80206d: `signoff run
 signoff/pi0_veto.toml --record` on the build of run P14 ended `SIGNOFF PASS`
 with 30 checks passed (run P14R, in the project's own folder, where the lock
 check compares the locked limits), and wrote the top's figures to
@@ -54,7 +55,7 @@ trial R2 on P12's final database gave the same DEF and netlist as P14.
 | Register-file read slack (tile) | >= 0 | +2.176 ns at max RC (+2.339 ns at nominal RC, T4 and T8) | tile check in runs P11 to P14 |
 | Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | tile synthesis, c222a9f; T8 and P11 checks |
 | Tile utilization | 50% | 50.1% after routing | runs T4, T8 (signoff) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs T6, T8, P11 to P14, [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the lock (T14V); 27 in clean clones, where the lock is not applicable | runs T14V, T6, T8, P11 to P14, [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) (T14V) |
 | Top setup, slow corner | WNS >= 0 | P14: +0.179 ns (signoff, max RC), TNS 0; the flow's report of the routed ECO +0.105 ns. Before the routed ECO (P12, P13): -0.012 ns on 1 endpoint | runs P14, P14R (f80206d); P12, P13 |
 | Top hold, both corners | >= 0 | P14: +0.065 ns at fast (signoff, func and shift); recovery and removal pass | runs P14, P14R |
 | Top slew, load and fanout | Liberty and SDC limits | P14: pass at every corner (P12 and P13: 10 pins over their load limit) | runs P14, P14R (signoff) |
@@ -91,6 +92,18 @@ What is open, each also in [signoff/pending](signoff/pending):
 - Collector faults CR-2 (a backlog kept while every window fills one sector)
   and CR-3 (a period slip after a one-sector window of more than 130
   clusters), from the design review.
+- The SRAM clock tap of design review DR-12: the plan puts the SRAM clock
+  pins about 0.8 ns ahead of the register leaves at slow; in P14 they are
+  0.505 to 0.722 ns ahead of the leaves' median (2.743 ns), measured in a
+  scratch timing session on the routed ECO's database with max RC. Input
+  hold is met with hold buffers instead (`signoff` +0.065 ns at fast).
+
+Checks that `signoff` reports as not applicable, and why: at the top,
+`frozen` (the configuration freezes nothing), `rebuilt` (no committed view is
+listed for rebuilding) and `faults` (no project fault is listed; the
+project's own checks carry their failing cases instead); at the tile also
+`macros` (it holds none), `levels` (no hardened block inside), `goals` (none
+listed) and, in a clone outside the project's folder, `lock`.
 
 Noticed and left as they are:
 
@@ -107,8 +120,6 @@ Noticed and left as they are:
   the difference lies in the timing session (on the worst path, clock
   arrivals about 0.03 to 0.04 ns apart and cell delays about 1%); its cause
   was not found. The routed ECO's setup target of 0.05 ns counts on it.
-- The SRAM clock pins arrive 0.5 to 0.75 ns ahead of the register leaves
-  (P8's tree), short of the 0.8 ns aimed at.
 - The clock tree's second buffers add a stage on 76 branches; their skew
   against the rest of the tree was not looked at.
 - The flat timing check reports slacks and holds them to no limit.
