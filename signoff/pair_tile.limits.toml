@@ -25,3 +25,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 7.5
 uncertainty_ns = [0.05, 0.25]
+
+# outline at the RTL freeze: the routed tile at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 566400

@@ -71,3 +71,9 @@ max = 72
 [[goal]]
 figure = "bench_window_latency_cycles"
 max = 160
+
+# outline at the RTL freeze: four tiles, twelve SRAMs with keep-outs, and the top's
+# routed cells at 52% of the area left to them, in a 4:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 4600000
