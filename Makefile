@@ -4,8 +4,8 @@ SHELL := bash
 .SUFFIXES:
 
 LEVEL ?= pair_tile
-# runs repeat exactly only at one thread count, so it is pinned
-THREADS ?= 6
+# runs repeat exactly only at one thread count, so it is pinned and keys every stage
+override THREADS := 6
 BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -23,7 +23,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 CHECK_LOG := tclsh scripts/check_log.tcl
 
 # run SCRIPT LOG: one OpenROAD session, its log kept and shown in part when it fails
-run = $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+run = { echo "flow: $(THREADS) threads"; $(OPENROAD) $(1); } > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 # timed STAGE COMMAND: the command's wall time goes to the level's stage_times.txt
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/reports/stage_times.txt
 
@@ -37,7 +37,7 @@ LIBRARY := $(wildcard flow/lib/*.tcl)
 LEVEL_FILES = $(wildcard flow/$(LEVEL)/$(1).tcl)
 SDC := $(wildcard constraints/$(LEVEL).*.sdc)
 
-SYNTH_KEY := $(call key,$(RTL) $(wildcard designs/*.json) flow/synth.tcl $(LIBRARY))
+SYNTH_KEY := $(call key,$(RTL) $(wildcard designs/*.json) flow/synth.tcl $(LIBRARY),threads $(THREADS))
 # a level above the tile also reads the tile's abstract
 BLOCK_VIEWS := $(if $(filter pi0_veto,$(LEVEL)),$(wildcard build/pair_tile/pair_tile.lef build/pair_tile/pair_tile_*.lib))
 FLOORPLAN_KEY := $(call key,flow/steps/floorplan.tcl $(call LEVEL_FILES,setup) $(call LEVEL_FILES,floorplan) $(LIBRARY) $(BLOCK_VIEWS),$(SYNTH_KEY))
