@@ -15,10 +15,17 @@ load_constraints [lindex $modes 0]
 # the top applies its own case analysis and derates to these arcs, so the view is written without either
 release_test_controls
 unset_timing_derate
-if {[file exists $build/$source.spef]} {
-    read_spef $build/$source.spef
-} else {
+
+# each corner's view from that corner's extraction, maximum RC at slow and minimum RC at fast
+if {$source eq "4_place"} {
     estimate_parasitics -placement
+} else {
+    set parasitics [expr {$corner eq "typ" ? "$build/$source.spef" : "$build/$source.$corner.spef"}]
+    if {![file exists $parasitics]} {
+        error "abstract: $parasitics is missing"
+    }
+    read_spef $parasitics
+    puts "abstract: $corner view from $parasitics"
 }
 
 set view $build/${design_top}_$corner_name($corner).lib
