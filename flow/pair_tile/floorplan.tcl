@@ -1,9 +1,11 @@
-# core from the cell area and its growth at the target utilization, 1280 by 500 in proportion
+# The tile fills its column at the top, two tiles and their channel spanning the top's core, so its
+# height is fixed in rows and its width follows from the cell area and its growth at the target.
+set margin_y [snap $core_margin $row_height]
+set core_height [expr {$die_rows * $row_height - 2 * $margin_y}]
 set core_area [expr {$synth_area * $growth_allowance / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area * $core_aspect)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 puts "floorplan: [format %.0f $synth_area] um2 of cells at [expr {round(100 * $core_utilization)}]% needs [format %.0f $core_area] um2,\
-    core $core_width x $core_height um, die with a $core_margin um margin"
+    core $core_width x [format %.2f $core_height] um, die $die_rows rows tall with a $core_margin um margin"
 init_core $core_width $core_height $core_margin
 
 # pins on the edge that faces the spine, grouped as the spine delivers them

@@ -5,9 +5,11 @@ set sdc(shift) constraints/pair_tile.shift.sdc
 
 # floorplan
 set core_utilization 0.50
-# repair buffers, the clock tree and hold cells add about 16% to the synthesized area
-set growth_allowance 1.16
-set core_aspect [expr {500.0 / 1280.0}]
+# cells over synthesized cells on run P14, placed (240,412 um2) and routed (265,646 um2), from 228,593 um2
+set placed_growth 1.0517
+set growth_allowance 1.1621
+# 135 rows of die, so that two tiles and a 18.90 um channel fill the top's 275 rows
+set die_rows 135
 set core_margin 10.0
 # pin layers for the east and west edges, then the north and south edges
 set pin_layers {Metal3 Metal4}
