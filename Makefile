@@ -178,6 +178,12 @@ check-async-reset-fault:
 check-floorplan: place
 	CHECK_DATABASE=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(BUILD)/reports/check_floorplan.txt
 
+# the routed level against the target itself
+.PHONY: check-floorplan-routed
+check-floorplan-routed:
+	$(MAKE) $(if $(filter 7_eco,$(LAST)),eco,final)
+	CHECK_DATABASE=$(BUILD)/$(LAST).odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(BUILD)/reports/check_floorplan_routed.txt
+
 # a damaged copy of the placed tile must fail the check, on the items the damage touches
 check-floorplan-fault: place
 	mkdir -p build/faults
@@ -187,21 +193,24 @@ check-floorplan-fault: place
 	for item in pin_sides scan_flops utilization; do \
 	    grep -q "^FAIL $$item:" build/faults/check_floorplan.txt || { echo "check_floorplan missed the damage to $$item"; exit 1; }; done
 	echo "check_floorplan failed the damaged floorplan as it should"
+	FAULT_SOURCE=$(BUILD)/4_place.odb FAULT_TARGET=build/faults/4_place_sparse.odb $(OPENROAD) tests/cases/flow_damage_utilization.tcl > build/faults/damage_sparse.log
+	if CHECK_DATABASE=build/faults/4_place_sparse.odb $(OPENROAD) scripts/check_floorplan.tcl > build/faults/check_floorplan_sparse.txt; then \
+	    echo "check_floorplan passed a floorplan below its utilization"; exit 1; fi
+	test "$$(grep "^FAIL" build/faults/check_floorplan_sparse.txt | cut -d: -f1)" = "FAIL utilization"
+	echo "check_floorplan failed the sparse floorplan on its utilization as it should"
 
-# a copy of the placed top with u_tile1 three rows further south must fail on the channels alone
+# a copy of the placed top with its west tiles three rows apart must fail on the channels alone
 .PHONY: check-floorplan-channel-fault
 check-floorplan-channel-fault:
-	$(MAKE) LEVEL=pair_tile abstract
-	$(MAKE) LEVEL=pi0_veto place
+	$(MAKE) LEVEL=pi0_veto check-floorplan-routed
 	mkdir -p build/faults
-	FAULT_SOURCE=build/pi0_veto/4_place.odb FAULT_TARGET=build/faults/4_place_channel.odb $(OPENROAD) tests/cases/flow_damage_channel.tcl > build/faults/damage_channel.log
-	if CHECK_DATABASE=build/faults/4_place_channel.odb FLOW_LEVEL=pi0_veto FLOW_BUILD=build/pi0_veto $(OPENROAD) scripts/check_floorplan.tcl \
+	FAULT_SOURCE=build/pi0_veto/$(TOP_LAST).odb FAULT_TARGET=build/faults/top_channel.odb $(OPENROAD) tests/cases/flow_damage_channel.tcl > build/faults/damage_channel.log
+	if CHECK_DATABASE=build/faults/top_channel.odb FLOW_LEVEL=pi0_veto FLOW_BUILD=build/pi0_veto $(OPENROAD) scripts/check_floorplan.tcl \
 	    > build/faults/check_floorplan_channel.txt; then echo "check_floorplan passed a tile channel wider than 30 um"; exit 1; fi
 	grep -q "^FAIL channels: .* between u_tile0 and u_tile1," build/faults/check_floorplan_channel.txt
-	test $$(grep -c "^FAIL" build/faults/check_floorplan_channel.txt) -eq 1
-	for item in utilization keep_outs macro_orientation pin_sides supply_pins scan_flops scan_ports routing_layers; do \
-	    grep -q "^PASS $$item:" build/faults/check_floorplan_channel.txt || { echo "check_floorplan failed $$item, which the move leaves alone"; exit 1; }; done
-	echo "check_floorplan failed the widened channel as it should"
+	diff <(grep -o "^[A-Z/]* [a-z_]*" build/faults/check_floorplan_channel.txt | grep -v "^FAIL channels") \
+	    <(grep -o "^[A-Z/]* [a-z_]*" build/pi0_veto/reports/check_floorplan_routed.txt | grep -v " channels$$")
+	echo "check_floorplan failed the widened channel, and the move left every other item as it was"
 
 check-log-fault:
 	if $(CHECK_LOG) tests/cases/flow_bad_place.txt 4_place > build/check_log_fault.txt; then \
@@ -414,8 +423,8 @@ signoff:
 	$(MAKE) LEVEL=pair_tile check-tile-scan check-tile-targets check-topmetal2 check-current-density check-reset-four-state
 	$(MAKE) LEVEL=pair_tile check-tile-scan-fault check-tile-targets-fault check-current-density-fault
 	$(MAKE) LEVEL=pi0_veto handoff
-	$(MAKE) LEVEL=pair_tile check-floorplan
-	$(MAKE) LEVEL=pi0_veto check-floorplan check-floorplan-channel-fault
+	$(MAKE) LEVEL=pair_tile check-floorplan-routed
+	$(MAKE) LEVEL=pi0_veto check-floorplan-routed check-floorplan-channel-fault
 	signoff run signoff/pi0_veto.toml -j $(SIGNOFF_CORES) | tee build/pi0_veto/reports/signoff.txt
 	$(MAKE) LEVEL=pi0_veto check-topmetal2 check-topmetal2-fault
 	$(OWN_CHECK) current_density $(MAKE) LEVEL=pi0_veto check-current-density

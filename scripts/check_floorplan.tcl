@@ -91,33 +91,62 @@ foreach inst $macro_insts {
     lappend halo_boxes [$inst getName] [list [expr {$x0 - $distance}] [expr {$y0 - $distance}] [expr {$x1 + $distance}] [expr {$y1 + $distance}]]
 }
 
-# utilization: the netlist's cells, scan included, over the core less the macros and their keep-outs
-set covered {}
-foreach {name box} $halo_boxes {
-    lappend covered [overlap $box $core]
+# Utilization: standard cells, fill excluded, over the rows less the hard blockages on them. Rows are cut
+# around every macro, so this is the core less the macros, their halos and every hard placement blockage.
+# Partial blockages hold cells and count as free.
+set hard_blockages {}
+set partial_blockages 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+        incr partial_blockages
+        continue
+    }
+    lappend hard_blockages [bounds [$blockage getBBox]]
 }
-set netlist_area 0.0
-set all_area 0.0
-foreach inst $cell_insts {
-    set area [box_area [bounds [$inst getBBox]]]
-    set all_area [expr {$all_area + $area}]
-    if {[$inst getSourceType] ne "TIMING"} {
-        set netlist_area [expr {$netlist_area + $area}]
+set row_area 0.0
+set blocked 0.0
+foreach row [$block getRows] {
+    set row_box [bounds [$row getBBox]]
+    set row_area [expr {$row_area + [box_area $row_box]}]
+    set covered {}
+    foreach blockage $hard_blockages {
+        set piece [overlap $row_box $blockage]
+        if {[box_area $piece] > 0} {
+            lappend covered $piece
+        }
+    }
+    if {[llength $covered]} {
+        set blocked [expr {$blocked + [union_area $covered]}]
     }
 }
-set free [expr {[box_area $core] - [union_area $covered]}]
-set utilization [expr {$netlist_area / $free}]
-# the target binds the placed design with its repair buffers, so the floorplan leaves room for them
-set placed_utilization [expr {$all_area / $free}]
-result utilization [expr {$placed_utilization <= $core_utilization + 0.01}] \
-    [format "netlist cells %.0f um2 over %.0f um2 free of macros is %.1f%%, target %.1f%%, %.1f%% with repair" \
-        $netlist_area $free [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $placed_utilization}]]
+set free [expr {$row_area - $blocked}]
+set cell_area 0.0
+set fill_cells 0
+foreach inst $cell_insts {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fill_cells
+        continue
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {$free > 0 ? $cell_area / $free : 1.0}]
+
+# Routed, the target holds within a point. Placed, the derivation's figure holds: the target scaled by the
+# placed over the routed growth of the reference run.
+set routed [expr {![string match *4_place* [file tail $database]]}]
+set expected [expr {$routed ? $core_utilization : $core_utilization * $placed_growth / $growth_allowance}]
+set stage [expr {$routed ? "routed" : "placed"}]
+result utilization [expr {$free > 0 && abs($utilization - $expected) <= 0.01}] \
+    [format "%s cells %.0f um2 (%d fill cells left out) over %.0f um2 of rows less %d hard blockages (%d partial counted free) is %.1f%%, expected %.1f%% plus or minus 1 (target %.0f%%)" \
+        $stage $cell_area $fill_cells $free [llength $hard_blockages] $partial_blockages [expr {100 * $utilization}] [expr {100 * $expected}] [expr {100 * $core_utilization}]]
 
 # keep-outs: no cell inside a macro's keep-out, and no two macros closer than their keep-outs
 set intruders 0
 foreach inst $cell_insts {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set box [bounds [$inst getBBox]]
-    foreach {name halo} $halo_boxes {
+    foreach halo [concat [dict values $halo_boxes] $hard_blockages] {
         if {[box_area [overlap $box $halo]] > 0} {
             incr intruders
             break
@@ -134,7 +163,7 @@ foreach {name halo} $halo_boxes {
     }
 }
 result keep_outs [expr {!$intruders && ![llength $crowded] && ![llength $unnamed]}] \
-    "[llength $macro_insts] macros, $intruders cells inside a keep-out, [llength $crowded] macros inside another's keep-out [lrange $crowded 0 3], [llength $unnamed] with no keep-out stated [lrange $unnamed 0 3]"
+    "[llength $macro_insts] macros, $intruders cells inside a keep-out or a hard blockage, [llength $crowded] macros inside another's keep-out [lrange $crowded 0 3], [llength $unnamed] with no keep-out stated [lrange $unnamed 0 3]"
 
 # macro orientation
 set misoriented {}
