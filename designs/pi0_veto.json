@@ -38,7 +38,7 @@
       "+test=large_windows +seed=6",
       "+test=strips +seed=7",
       "+test=reset_tables +seed=8",
-      "+test=reset_traffic +seed=9",
+      "+test=reset_traffic +seed=9 +then=reset_last_pair",
       "+test=reset_random +seed=10",
       "+test=collinear +seed=11",
       "+test=overflow_order +seed=13"

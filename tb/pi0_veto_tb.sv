@@ -70,6 +70,8 @@ module pi0_veto_tb;
   int segments = 0;
 
   string test_name = "";
+  string then_name = "";
+  string case_name = "";
   int seed = 1;
   real period_ns = 7.5;
   logic [31:0] random_state = 32'h1;
@@ -162,7 +164,7 @@ module pi0_veto_tb;
   endfunction
 
   task automatic fail(string reason);
-    $display("BENCH FAIL %s: cycle %0d, time %0t, test %s", reason, cycle, $time, test_name);
+    $display("BENCH FAIL %s: cycle %0d, time %0t, test %s", reason, cycle, $time, case_name);
     $finish;
   endtask
 
@@ -172,7 +174,7 @@ module pi0_veto_tb;
     if (misses <= 10)
       $display("limit missed: %s", reason);
     if (violation == "")
-      violation = $sformatf("%s: cycle %0d, test %s", reason, cycle, test_name);
+      violation = $sformatf("%s: cycle %0d, test %s", reason, cycle, case_name);
   endtask
 
   function automatic logic [3:0] op_code(int index);
@@ -187,11 +189,29 @@ module pi0_veto_tb;
     int line;
     int record;
     int expanded;
-    base = {"tests/cases/", test_name};
+    base = {"tests/cases/", case_name};
     foreach (stimulus_file[position])
       stimulus_file[position] = '0;
     foreach (stimulus[position])
       stimulus[position] = '0;
+    foreach (records_file[position])
+      records_file[position] = '0;
+    foreach (expected_replies[position])
+      expected_replies[position] = '0;
+
+    // stream and drive state, also for a second case
+    segments = 0;
+    segment = 0;
+    stimulus_index = 0;
+    record_index = 0;
+    reply_index = 0;
+    ended = 1'b0;
+    idle_left = 0;
+    stall_left = 0;
+    valid_percent = 100;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+
     $readmemh({base, ".stim.hex"}, stimulus_file);
     $readmemh({base, ".records.hex"}, records_file);
     $readmemh({base, ".replies.hex"}, expected_replies);
@@ -615,26 +635,7 @@ module pi0_veto_tb;
       fail("cycle limit reached");
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 7.5;
-    random_state = 32'h9E3779B9 ^ 32'(seed * 747796405);
-    if (random_state == 0)
-      random_state = 32'h1;
-    load_case();
-
-    fork
-      forever #(period_ns / 2.0) clk = ~clk;
-    join_none
-
-    @(negedge clk);
-    cycle++;
-    start_reset(POWER_UP_RESET, 1'b0);
-
+  task automatic run_case();
     while (!(ended && record_index == record_end && reply_index == reply_end && !in_reset && release_edges < 0)) begin
       @(negedge clk);
       step();
@@ -644,6 +645,39 @@ module pi0_veto_tb;
     for (int drain = 0; drain < DRAIN_CYCLES; drain++) begin
       @(negedge clk);
       step();
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    void'($value$plusargs("then=%s", then_name));
+    random_state = 32'h9E3779B9 ^ 32'(seed * 747796405);
+    if (random_state == 0)
+      random_state = 32'h1;
+    case_name = test_name;
+    load_case();
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    @(negedge clk);
+    cycle++;
+    start_reset(POWER_UP_RESET, 1'b0);
+    run_case();
+
+    // a second case starts from a power-up reset, with the tables as the first case left them
+    if (then_name != "") begin
+      case_name = then_name;
+      load_case();
+      start_reset(POWER_UP_RESET, 1'b0);
+      run_case();
+      test_name = {test_name, " then ", then_name};
     end
 
     $display("test %s: %0d windows, worst latency %0d cycles in %s (%0d windows checked against %0d), longest steady period %0d cycles in %s (%0d checked against %0d), %0d limits missed, %0d cycles",
