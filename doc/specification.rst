@@ -348,6 +348,37 @@ registers is reset synchronously, by a reset that is both asserted and
 released at clock edges, so a reset can never give a pin register a partial
 address while its write enable is still high.
 
+SRAM power intent
+-----------------
+
+A list bank is enabled only in a cycle that accesses it. ``list_buffer``
+asserts the enable of a bank in exactly the cycles in which at least one of
+the three requests below is asserted for that bank, and holds it low in every
+other cycle, reset included. The wrapper registers the enable into ``A_MEN``,
+so the macro is selected in the following cycle and in no other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Driven by
+     - Access
+   * - ``load_valid``
+     - ``window_sequencer``
+     - read for the tile load, at ``load_address``
+   * - ``write_enable``
+     - ``sector_crossbar``
+     - write of an input record, at the sector's ``write_address``
+   * - ``read_valid``
+     - ``veto_collector``
+     - read for the collector, at ``read_address``
+
+Each request comes from a register that is cleared by reset. A write is
+carried out only when no load meets it, and a collector read is granted only
+to a bank that is neither loaded nor written, so an enabled bank makes
+exactly one access. The enables are not visible at the block's ports, and the
+bench does not check this rule.
+
 
 Clocks, reset and test
 ======================
