@@ -32,7 +32,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=short_windows +seed=2",
-      "+test=one_sector +seed=3",
+      "+test=one_sector +seed=3 +then=long_window",
       "+test=stalls +seed=4",
       "+test=config_traffic +seed=5",
       "+test=large_windows +seed=6",

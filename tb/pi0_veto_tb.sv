@@ -18,6 +18,10 @@ module pi0_veto_tb;
   localparam int CYCLE_LIMIT = 400000;
   localparam int DRAIN_CYCLES = 400;
 
+  // Design review CR-3 is open, so this case's periods and latencies are printed and held to no limit. Its records
+  // are checked as in every other case.
+  localparam string REPORTED_CASE = "long_window";
+
   localparam logic [3:0] OP_WORD = 4'd0;
   localparam logic [3:0] OP_IDLE = 4'd1;
   localparam logic [3:0] OP_OUT_READY = 4'd2;
@@ -144,6 +148,14 @@ module pi0_veto_tb;
   string violation = "";
   int misses = 0;
 
+  // timing of the reported case, by segment
+  logic reported = 1'b0;
+  int largest_window = -1;
+  int slowest_period = 0;
+  int slowest_period_window = -1;
+  int slowest_latency = 0;
+  int slowest_latency_window = -1;
+
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -211,6 +223,10 @@ module pi0_veto_tb;
     valid_percent = 100;
     ready_mode = READY_HIGH;
     ready_percent = 100;
+    reported = case_name == REPORTED_CASE;
+    if (reported)
+      $display("case %s: periods and latencies printed, not held to %0d and %0d cycles (design review CR-3, open)",
+               case_name, PERIOD_LIMIT, LATENCY_LIMIT);
 
     $readmemh({base, ".stim.hex"}, stimulus_file);
     $readmemh({base, ".records.hex"}, records_file);
@@ -388,7 +404,7 @@ module pi0_veto_tb;
       close_one_sector[closes] = window_one_sector;
       check_window_rate(closes);
 
-      if (closes >= 1 && close_size[closes] == WINDOW_WORDS && !close_config[closes]
+      if (!reported && closes >= 1 && close_size[closes] == WINDOW_WORDS && !close_config[closes]
           && steady(closes) && close_size[closes - 1] == WINDOW_WORDS
           && (closes < 2 || close_size[closes - 2] == WINDOW_WORDS)
           && unoffered_edge <= close_edge[closes - 1] && ready_low_edge < quiet_since(closes - 2)) begin
@@ -443,6 +459,12 @@ module pi0_veto_tb;
       if (windows_out >= closes)
         fail($sformatf("last record of window %0d left before its last cluster was accepted", windows_out));
       latency = edge_number - close_edge[windows_out];
+      if (reported) begin
+        report_window(latency);
+        windows_out++;
+        record_in_window = 0;
+        return;
+      end
       if (latency > worst_latency) begin
         worst_latency = latency;
         worst_latency_window = $sformatf("window %0d of segment %0d", windows_out, segment);
@@ -461,6 +483,42 @@ module pi0_veto_tb;
     end
   endtask
 
+  task automatic report_window(int latency);
+    int window;
+    window = windows_out;
+    if (window == 0) begin
+      $display("%s segment %0d window %0d: %0d clusters, latency %0d cycles", case_name, segment, window,
+               close_size[window], latency);
+    end else begin
+      int period;
+      period = close_edge[window] - close_edge[window - 1];
+      $display("%s segment %0d window %0d: %0d clusters, period %0d cycles, latency %0d cycles", case_name, segment,
+               window, close_size[window], period, latency);
+      if (close_size[window] == WINDOW_WORDS && period > slowest_period) begin
+        slowest_period = period;
+        slowest_period_window = window;
+      end
+    end
+    if (largest_window < 0 || close_size[window] > close_size[largest_window])
+      largest_window = window;
+    if (latency > slowest_latency) begin
+      slowest_latency = latency;
+      slowest_latency_window = window;
+    end
+  endtask
+
+  task automatic report_segment();
+    if (reported && largest_window >= 0)
+      $display("%s segment %0d: %0d windows, largest window %0d of %0d clusters, worst period %0d cycles in window %0d, worst latency %0d cycles in window %0d",
+               case_name, segment, windows_out, largest_window, close_size[largest_window], slowest_period,
+               slowest_period_window, slowest_latency, slowest_latency_window);
+    largest_window = -1;
+    slowest_period = 0;
+    slowest_period_window = -1;
+    slowest_latency = 0;
+    slowest_latency_window = -1;
+  endtask
+
   // reset
 
   task automatic start_reset(int length, logic from_stimulus);
@@ -474,6 +532,7 @@ module pi0_veto_tb;
     release_edges = -1;
 
     if (from_stimulus) begin
+      report_segment();
       if (segment_complete[segment] && (record_index != record_end || reply_index != reply_end))
         fail($sformatf("reset after a long idle time: %0d of %0d records and %0d of %0d replies of segment %0d had left",
                        record_index, record_end, reply_index, reply_end, segment));
@@ -640,6 +699,7 @@ module pi0_veto_tb;
       @(negedge clk);
       step();
     end
+    report_segment();
 
     // anything sent after the expected streams is a fault
     for (int drain = 0; drain < DRAIN_CYCLES; drain++) begin
