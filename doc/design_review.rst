@@ -232,9 +232,13 @@ fixed, CR-2 and CR-3 are open.
        is delayed once: the period is 73 cycles after a 131-cluster window,
        92 after 150 and 198 after 256.
      - moderate
-     - Open. It needs more flag slots and a deeper window queue, or the
-       loaded records kept as for CR-2.
-     - not in the bench; found by simulation of the fixed collector
+     - Open for release 1.0, to be fixed separately. It needs more flag
+       slots and a deeper window queue, or the loaded records kept as for
+       CR-2.
+     - ``one_sector``, second case ``long_window``: records checked, timing
+       printed and held to no limit. After 131 clusters the long window's
+       latency is 217 cycles and the fourth window after it has a period of
+       73; after 256 clusters, 342 and 198 (commit f634cf6)
 
 Checked without a fault: output-position wrap at 4096, a queue place
 rewritten while still needed, reset in the middle of reading (87 reset

@@ -91,7 +91,11 @@ What is open, each also in [signoff/pending](signoff/pending):
 
 - Collector faults CR-2 (a backlog kept while every window fills one sector)
   and CR-3 (a period slip after a one-sector window of more than 130
-  clusters), from the design review.
+  clusters), from the design review. CR-3 stays open for release 1.0. The
+  bench's `one_sector` run goes on to case `long_window`, which checks its
+  records and prints its timing without holding it to the limits: a period
+  of 73 cycles after a 131-cluster window and of 198 after one of 256
+  (commit f634cf6).
 - The SRAM clock tap of design review DR-12: the plan puts the SRAM clock
   pins about 0.8 ns ahead of the register leaves at slow; in P14 they are
   0.505 to 0.722 ns ahead of the leaves' median (2.743 ns), measured in a
