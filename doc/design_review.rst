@@ -238,7 +238,7 @@ fixed, CR-2 and CR-3 are open.
      - ``one_sector``, second case ``long_window``: records checked, timing
        printed and held to no limit. After 131 clusters the long window's
        latency is 217 cycles and the fourth window after it has a period of
-       73; after 256 clusters, 342 and 198 (commit f634cf6)
+       73; after 256 clusters, 342 and 198 (commit ec26816)
 
 Checked without a fault: output-position wrap at 4096, a queue place
 rewritten while still needed, reset in the middle of reading (87 reset

@@ -95,7 +95,7 @@ What is open, each also in [signoff/pending](signoff/pending):
   bench's `one_sector` run goes on to case `long_window`, which checks its
   records and prints its timing without holding it to the limits: a period
   of 73 cycles after a 131-cluster window and of 198 after one of 256
-  (commit f634cf6).
+  (commit ec26816).
 - The SRAM clock tap of design review DR-12: the plan puts the SRAM clock
   pins about 0.8 ns ahead of the register leaves at slow; in P14 they are
   0.505 to 0.722 ns ahead of the leaves' median (2.743 ns), measured in a
