@@ -50,7 +50,8 @@ foreach inst $feeder_row {
 }
 
 # A sector's two banks face each other across a channel of cells, bank 1 above bank 0, so that each bank's
-# output registers lie on the side of the tile pins that they drive. The north and south pairs back onto each other.
+# output registers lie on the side of the tile pins that they drive. The north and south pairs back onto
+# each other across two keep-outs, since only a few wires run between them.
 set bank_channel [expr {2 * $sram_pin_halo + $bank_cells}]
 set pair_gap [expr {2 * $sram_halo}]
 set feeder_band_min [expr {$sram_pin_halo + $sram_halo + $feeder_cells}]
@@ -58,40 +59,45 @@ set low_y(south) 0.0
 set high_y(south) [snap [expr {$sram_height + $bank_channel}] $row_height]
 set low_y(north) [snap [expr {$high_y(south) + $sram_height + $pair_gap}] $row_height]
 set high_y(north) [snap [expr {$low_y(north) + $sram_height + $bank_channel}] $row_height]
-set stack_height [expr {$high_y(north) + 2 * $sram_height + $feeder_band_min + $row_height}]
+set bank_top [expr {$high_y(north) + $sram_height}]
+set stack_height [expr {$bank_top + $feeder_band_min + $sram_height}]
 set column_height [expr {2 * $tile_height + $tile_channel}]
 
-# outline of the die's aspect from the tiles, the SRAMs with their halos and the top's cells at the target
-# utilization, iterated because halos against the core edge or against each other cover less than their sum
+# The core holds the tiles, the SRAMs with their keep-outs and the top's cells at the target utilization,
+# with the routed top's growth over its synthesized cells. Its height follows from the die's aspect, in
+# whole rows and at least the SRAM stack and the tile column, and its width from the area. Keep-outs
+# against the core edge or against each other cover less than their sum, so the sizing is repeated
+# from the placed keep-outs until it settles.
 set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
-set tile_area [expr {4 * $tile_width * $tile_height}]
-set cell_room [expr {$synth_area / $core_utilization}]
-set halo_area 0.0
+set cell_room [expr {$synth_area * $growth_allowance / $core_utilization}]
+set covered [expr {4 * $tile_width * $tile_height}]
 foreach inst $srams {
     set width [micron [[$inst getMaster] getWidth]]
-    set halo_area [expr {$halo_area + ($width + 2 * $sram_halo) * ($sram_height + $sram_halo + $sram_pin_halo)}]
+    set covered [expr {$covered + ($width + 2 * $sram_halo) * ($sram_height + $sram_halo + $sram_pin_halo)}]
 }
-set covered $halo_area
-for {set round 0} {$round < 4} {incr round} {
-    set core_area [expr {$tile_area + $covered + $cell_room}]
+for {set round 0} {$round < 6} {incr round} {
+    set core_area [expr {$covered + $cell_room}]
     set linear [expr {2 * $core_aspect * $margin_y - 2 * $margin_x}]
     set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $core_aspect * $core_area)) / (2 * $core_aspect)}]
     set core_height [snap [expr {max($core_height, $stack_height, $column_height)}] $row_height]
-    set core_width [snap [expr {$core_aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x}] $site_width]
+    set core_width [snap [expr {$core_area / $core_height}] $site_width]
 
-    # tiles at the ends, pin edges towards the spine, the pair centred on the core's middle
-    set north_y [snap [expr {($core_height + $tile_channel) / 2}] $row_height]
-    set south_y [snap_down [expr {$north_y - $tile_channel - $tile_height}] $row_height]
+    # tiles at the ends, pin edges towards the spine, two to a column and filling it
+    set channel [expr {$core_height - 2 * $tile_height}]
+    if {$channel > $tile_channel_max} {
+        error "floorplan: the tile channel would be [format %.2f $channel] um, more than $tile_channel_max um"
+    }
+    set north_y [expr {$core_height - $tile_height}]
     set east_x [snap_down [expr {$core_width - $tile_width}] $site_width]
     set spot($tile(u_tile0)) [list 0 $north_y R0]
-    set spot($tile(u_tile1)) [list 0 $south_y R0]
-    set spot($tile(u_tile2)) [list $east_x $south_y MY]
+    set spot($tile(u_tile1)) [list 0 0 R0]
+    set spot($tile(u_tile2)) [list $east_x 0 MY]
     set spot($tile(u_tile3)) [list $east_x $north_y MY]
 
-    # list banks beside their tiles, one halo from the tile edge
-    set west_x [snap [expr {$tile_width + $sram_halo}] $site_width]
-    set east_bank_x [snap_down [expr {$core_width - $tile_width - $sram_halo - $list_width}] $site_width]
+    # list banks beside their tiles, across the channel that carries the load path to the tile pins
+    set west_x [snap [expr {$tile_width + $column_channel}] $site_width]
+    set east_bank_x [snap_down [expr {$core_width - $tile_width - $column_channel - $list_width}] $site_width]
     if {$east_bank_x - $west_x - $list_width < 2 * $sram_halo} {
         error "floorplan: the list banks do not fit side by side in the spine"
     }
@@ -111,22 +117,27 @@ for {set round 0} {$round < 4} {incr round} {
     # feeder SRAMs along the north edge, split around the input pins
     set middle [expr {$core_width / 2}]
     set top_y [snap_down [expr {$core_height - $sram_height}] $row_height]
-    set x [snap_down [expr {$middle - $pin_gap / 2 - $sram_halo - $row_width / 2}] $site_width]
+    set x [snap_down [expr {$middle - $pin_gap / 2 - 2 * $sram_halo - $row_width / 2}] $site_width]
     foreach inst $feeder_row {
         if {$inst eq [lindex $feeder_row 2]} {
             set x [snap [expr {$middle + $pin_gap / 2}] $site_width]
         }
         set spot($inst) [list $x $top_y R0]
-        set x [snap [expr {$x + [micron [[$inst getMaster] getWidth]] + $sram_halo}] $site_width]
+        set x [snap [expr {$x + [micron [[$inst getMaster] getWidth]] + 2 * $sram_halo}] $site_width]
     }
-    set feeder_band [expr {$top_y - $high_y(north) - $sram_height}]
+    set feeder_band [expr {$top_y - $bank_top}]
     set spine [expr {$core_width - 2 * $tile_width}]
-    if {$x - $sram_halo > $core_width - $tile_width} {
+    if {$x - 2 * $sram_halo > $core_width - $tile_width - $column_channel} {
         error "floorplan: the feeder SRAMs do not fit in a spine of $spine um"
     }
 
-    # halos, with the narrower one on the pin edge so that the pin registers stay close
-    set halos {}
+    # The tile columns take no top cells: the channel between two tiles is reached only from the spine's end.
+    # Rows are cut a block halo from the tiles' spine edges.
+    set columns [list [list 0.0 0.0 [expr {$tile_width + $block_halo}] $core_height] \
+        [list [expr {$east_x - $block_halo}] 0.0 $core_width $core_height]]
+
+    # keep-outs, wider on the pin edge for pin access and the pin registers
+    set halos $columns
     foreach inst $srams {
         lassign $spot($inst) x y orient
         set width [micron [[$inst getMaster] getWidth]]
@@ -137,14 +148,22 @@ for {set round 0} {$round < 4} {incr round} {
         set halo($inst) $box
         lappend halos $box
     }
+    set tile_channels [list [list 0.0 $tile_height $tile_width $north_y] [list $east_x $tile_height $core_width $north_y]]
+    set last_covered $covered
     set covered [union_area $halos]
+    if {abs($covered - $last_covered) < 1.0} break
+}
+if {abs($covered - $last_covered) >= 1.0} {
+    error "floorplan: the keep-out area did not settle in $round rounds"
 }
 
-set free_area [expr {$core_width * $core_height - $tile_area - $covered}]
-puts "floorplan: tiles [format %.0f $tile_area] um2, SRAM halos [format %.0f $covered] um2,\
-    [format %.0f $synth_area] um2 of top cells at [format %.0f [expr {100 * $core_utilization}]]% need [format %.0f $cell_room] um2"
-puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, spine [format %.2f $spine] um wide,\
-    feeder band [format %.2f $feeder_band] um, top utilization [format %.1f [expr {100 * $synth_area / $free_area}]]% of [format %.0f $free_area] um2"
+set free_area [expr {$core_width * $core_height - $covered}]
+set die_aspect [expr {($core_width + 2 * $margin_x) / ($core_height + 2 * $margin_y)}]
+puts "floorplan: tile columns, SRAMs and keep-outs [format %.0f $covered] um2,\
+    [format %.0f $synth_area] um2 of top cells grown by [format %.3f $growth_allowance] at [format %.0f [expr {100 * $core_utilization}]]% need [format %.0f $cell_room] um2"
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, die aspect [format %.3f $die_aspect], spine [format %.2f $spine] um,\
+    tile channel [format %.2f $channel] um, feeder band [format %.2f $feeder_band] um, [format %.0f $free_area] um2 free,\
+    expected utilization [format %.1f [expr {100 * $synth_area * $growth_allowance / $free_area}]]%"
 init_core $core_width $core_height $core_margin
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
@@ -161,22 +180,32 @@ foreach inst [array names spot] {
     puts "floorplan: [$inst getName] at [format %.2f [expr {$origin_x + $x}]] [format %.2f [expr {$origin_y + $y}]] $orient"
 }
 
-# no rows under the blocks, hard halos around the SRAMs
+# no rows under the blocks, hard keep-outs around the SRAMs
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
+proc add_blockage {box {density ""}} {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [ord::microns_to_dbu [expr {$::origin_x + $x0}]] [ord::microns_to_dbu [expr {$::origin_y + $y0}]] \
+        [ord::microns_to_dbu [expr {$::origin_x + $x1}]] [ord::microns_to_dbu [expr {$::origin_y + $y1}]]]
+    if {$density ne ""} {
+        $blockage setMaxDensity $density
+    }
+}
 foreach inst $srams {
-    lassign $halo($inst) x0 y0 x1 y1
-    odb::dbBlockage_create $block \
-        [ord::microns_to_dbu [expr {$origin_x + $x0}]] [ord::microns_to_dbu [expr {$origin_y + $y0}]] \
-        [ord::microns_to_dbu [expr {$origin_x + $x1}]] [ord::microns_to_dbu [expr {$origin_y + $y1}]]
+    add_blockage $halo($inst)
+}
+foreach box $tile_channels {
+    if {[lindex $box 3] > [lindex $box 1]} {
+        add_blockage $box
+    }
 }
 
-# the tile columns take no top cells, since the strips above and below a tile are reached only along
-# their length and nets between them would cross the tile, which is closed on every routing layer
-foreach x [list 0.0 [expr {$core_width - $tile_width}]] {
-    odb::dbBlockage_create $block \
-        [ord::microns_to_dbu [expr {$origin_x + $x}]] [ord::microns_to_dbu $origin_y] \
-        [ord::microns_to_dbu [expr {$origin_x + $x + $tile_width}]] [ord::microns_to_dbu [expr {$origin_y + $core_height}]]
-}
+# The channels between the tiles and the bank columns carry the load path to the tile pins, about half
+# of their Metal2 and Metal4 tracks on run P14, so they take cells only at a low density.
+set channel_top [expr {$bank_top + $sram_halo}]
+add_blockage [list $tile_width 0.0 [expr {$west_x - $sram_halo}] $channel_top] $column_density
+add_blockage [list [expr {$east_bank_x + $list_width + $sram_halo}] 0.0 [expr {$core_width - $tile_width}] $channel_top] $column_density
+puts "floorplan: column channels [format %.2f [expr {$west_x - $tile_width}]] um wide, cells at most $column_density% dense"
 
 # ports centred on the north and south edges, spaced by whole tracks
 proc place_centred_pins {names edge layer pitch} {

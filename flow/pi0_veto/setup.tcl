@@ -5,12 +5,20 @@ set sdc(shift) constraints/pi0_veto.shift.sdc
 
 # floorplan
 set core_utilization 0.52
+# cells over synthesized cells on run P14, placed (513,497 um2) and routed (601,221 um2), from 500,266 um2
+set placed_growth 1.0264
+set growth_allowance 1.2018
 set core_aspect 4.0
 set core_margin 10.0
-set tile_channel 20.0
+set tile_channel 0.0
+set tile_channel_max 30.0
 set block_halo 2.0
-set sram_halo 40.0
+# keep-outs: 20 um on an SRAM's pin edge for pin access and its pin registers, 10 um elsewhere
+set sram_halo 10.0
 set sram_pin_halo 20.0
+# tile to bank column, sized from the load-path wires that run along it on run P14
+set column_channel 36.0
+set column_density 30.0
 # bank channels hold their own registers and ties, and wider ones drew feeder logic that crossed the SRAMs
 set bank_cells 50.0
 set feeder_cells 40.0
@@ -27,8 +35,7 @@ set pin_sides {
     out_* south
     scan_out* south
 }
-# an SRAM keeps 20 um clear on its pin edge and 40 um on the others
-set macro_keep_out [list u_tile* 0.0 *.u_macro $sram_pin_halo]
+set macro_keep_out [list u_tile* 0.0 *.u_macro $sram_halo]
 set macro_orientation {
     u_tile0 R0
     u_tile1 R0
@@ -44,8 +51,7 @@ set signal_layers Metal2-Metal5
 set supply_pin_layer TopMetal1
 
 # placement
-# with the tile columns blocked and cells padded by a site, 0.69 is the least the spine allows
-set place_density 0.74
+set place_density 0.60
 set scan_enable_port scan_en
 set test_controls {test_mode scan_en}
 # chains 0 to 7 run through the tiles, 8 to 11 through the top's own flops
