@@ -55,57 +55,58 @@ south pins.
 Outline
 =======
 
-The core is sized so that the top's own cells take 52% of the core area that
-the tiles and the SRAM halos leave free. With ``A`` the core area, ``a`` the
-die's aspect of 4 and ``mx``, ``my`` the margins between die and core, the
-core height ``H`` solves ``a H^2 + (2 a my - 2 mx) H = A``. It is rounded up to
-whole rows and the width follows from the aspect. The halo area depends on
-where the SRAMs stand, since halos are clipped at the core edge and counted
-once where they meet, so the script repeats the sizing from the placed halos
-until it settles.
+The top's utilization is its routed standard-cell area, fill excluded, over
+the free rows: the core less the tiles, the SRAMs, their keep-outs and every
+hard placement blockage (the specification, section Sizes). The core is sized
+so that this comes to 52%. The top's cells are counted at their routed size,
+the synthesized area grown by the ratio of run P14 (601,221 um2 routed over
+500,266 um2 synthesized, 1.2018). The tiles fill their columns, which take no
+top cells, so a column counts in full. Keep-outs are clipped at the core edge
+and counted once where they meet, so the script repeats the sizing from the
+placed keep-outs until it settles. The height follows from the die's aspect of
+4, rounded up to whole rows, and the width from the area, in whole sites.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Figure
-   * - Tile abstract, four of them
-     - 1179.84 x 480.06 um, 2,265,576 um2
-   * - SRAM halos, clipped and counted once
-     - 1,131,526 um2
-   * - Top cells, synthesis buffers removed and every flop a scan flop
-     - 500,266 um2
+   * - Tile abstract
+     - 1107.84 x 510.30 um, 135 rows
+   * - Tile columns with the row cut on their spine edge, SRAMs and keep-outs,
+       counted once
+     - 3,224,282 um2
+   * - Top cells, 500,266 um2 synthesized with scan and without synthesis
+       buffers, grown by 1.2018
+     - 601,230 um2
    * - Room for them at 52%
-     - 962,051 um2
-   * - Core area
-     - 4,359,153 um2
+     - 1,156,193 um2
    * - Margins, whole sites and rows
      - 10.08 um and 11.34 um
-   * - Core height, up to whole rows of 3.78 um
-     - 1035.72 um (274 rows)
-   * - Core width, up to whole sites of 0.48 um
-     - 4213.44 um
+   * - Core height from the aspect, up to whole rows of 3.78 um
+     - 1039.50 um (275 rows)
+   * - Core width from the area, up to whole sites of 0.48 um
+     - 4214.40 um
    * - Die
-     - 4233.60 x 1058.40 um, 4.00 to 1
-   * - Area free of tiles and halos, and the top's utilization
-     - 966,842 um2, 51.7%
+     - 4234.56 x 1062.18 um (3.99 to 1), 4,497,886 um2
+   * - Free rows and the expected utilization
+     - 1,156,587 um2, 52.0%
 
-Two lower bounds on the height hold as well. The SRAM stack in the spine (two
-bank pairs with their channels, the gap between the pairs, the feeder band and
-the feeder row) needs 965.04 um, and two tiles with their channel need
-965.00 um. The area sets the height at present.
-
-The tiles fill 965 um of each end's 1039.5 um. The strips above and below them
-are blocked to the top's cells, because they can be reached only along their
-length and a net between them would cross the tile, which is closed on every
-routing layer. A tile 510.30 um tall (135 rows) would fill its column with a
-channel of 18.90 um, and the area of the strips would then join the spine.
+The die lies within the outline goal of 4,600,000 um2, which allows for 20 um
+keep-outs on every SRAM edge. Two lower bounds on the height hold as well. Two
+tiles need 1020.60 um, and the SRAM stack (two bank pairs with their channels,
+the gap between the pairs, the least feeder band and the feeder row) needs
+870.78 um. The aspect sets the height, and the tile channel is what is left
+of the column, 18.90 um against the limit of 30 um. The channel is blocked to
+the top's cells, since it can be reached only from the spine's end.
 
 
 Macros
 ======
 
-Coordinates are the lower-left corners of the placed macros in the die, in um, from run P5.
+Coordinates are the lower-left corners of the placed macros in the die, in
+um. The floorplan script derives them from the tile's abstract and the
+synthesized area, so every run of this netlist gives the same figures.
 Every macro is fixed on the site grid.
 
 .. list-table::
@@ -121,89 +122,135 @@ Every macro is fixed on the site grid.
      - R0
    * - ``u_tile1``
      - 10.08
-     - 37.80
+     - 11.34
      - R0
    * - ``u_tile2``
-     - 3043.68
-     - 37.80
+     - 3116.64
+     - 11.34
      - MY
    * - ``u_tile3``
-     - 3043.68
+     - 3116.64
      - 540.54
      - MY
    * - ``u_feeder.u_theta``
-     - 1373.28
-     - 926.10
+     - 1393.44
+     - 929.88
      - R0
    * - ``u_feeder.u_gain0``
      - 1830.24
-     - 926.10
+     - 929.88
      - R0
    * - ``u_feeder.u_gain1``
-     - 2167.20
-     - 926.10
+     - 2167.68
+     - 929.88
      - R0
    * - ``u_feeder.u_phi``
-     - 2444.16
-     - 926.10
+     - 2424.48
+     - 929.88
      - R0
    * - ``u_lists.u_list0_0``, ``u_lists.u_list3_0``
-     - 1230.24, 2407.20
-     - 423.36
+     - 1153.92, 2484.00
+     - 362.88
      - MX
    * - ``u_lists.u_list0_1``, ``u_lists.u_list3_1``
-     - 1230.24, 2407.20
-     - 635.04
+     - 1153.92, 2484.00
+     - 574.56
      - R0
    * - ``u_lists.u_list1_0``, ``u_lists.u_list2_0``
-     - 1230.24, 2407.20
+     - 1153.92, 2484.00
      - 11.34
      - MX
    * - ``u_lists.u_list1_1``, ``u_lists.u_list2_1``
-     - 1230.24, 2407.20
+     - 1153.92, 2484.00
      - 223.02
      - R0
 
 The SRAM instances are the ``u_macro`` cells inside the named wrappers.
 
 
-Halos and channels
-==================
+Keep-outs and channels
+======================
 
-Each SRAM has a hard placement blockage around it, 20 um wide on its pin edge
-and 40 um on the other edges. The pin edge is kept narrow so that the pin
-registers stay within reach of the pins. Rows are cut 2 um around every macro.
-Stacked SRAM rows with narrow channels between them are known to fail global
-routing on this kit, so every gap between SRAM rows is at least twice the
-halo and the channels that carry cells are wider.
+Each SRAM has a hard placement blockage around it, and rows are cut 2 um
+around every macro. The widths follow from what each edge must protect.
 
 .. list-table::
    :header-rows: 1
 
-   * - Gap
-     - Width (um)
+   * - Edge
+     - Keep-out (um)
+     - Reason
+   * - Pin edge
+     - 20
+     - About 270 Metal2 pins at a mean pitch of 2.2 um leave the edge upright
+       and turn on Metal3 to their pin registers, which stand just beyond it.
+       Run P14 routed 313 to 401 Metal2 wires across each bank channel with
+       this keep-out and no routing violation.
+   * - Other edges
+     - 10
+     - The SRAM's supplies are joined inside its outline, from Metal5
+       stripes over its Metal4 pins, so the strap connection needs no room
+       outside it. The keep-out keeps cells off the macro's edge obstruction
+       and leaves about 23 tracks a layer for wires that turn round a corner.
+
+The channels between SRAM rows and beside the tiles are sized from the wires
+that cross them on run P14's routed database, counted by
+``scripts/channel_crossings.py`` at each channel's middle line. Each figure is
+the most found in the four copies of a channel, against its tracks on that
+layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Run P14
+     - Wires along it on P14
+     - Now (um)
      - Made of
    * - Bank channel, pin edge to pin edge
+     - 92.90 um
+     - Metal3 113 and Metal5 104 of 221
      - 92.90
-     - two 20 um halos and 50 um of cells, up to whole rows
+     - two 20 um keep-outs and 50 um of cells, up to whole rows
    * - Between the north and south bank pairs
-     - 81.56
-     - two 40 um halos
+     - 81.56 um
+     - Metal3 18 and Metal5 3 of 194
+     - 21.08
+     - two 10 um keep-outs, up to whole rows
+   * - Tile to bank column
+     - 40.32 um, no cells
+     - Metal2 37 and Metal4 48 of 84
+     - 36.00
+     - a 10 um keep-out and 26 um that take cells at 30% at most
    * - Feeder band, bank 1 to the feeder row
-     - 172.28
-     - a 40 um and a 20 um halo and 112 um of cells
-   * - Tile edge to bank column
-     - 40.32
-     - one halo
-   * - Tile channel, on each side
-     - 22.68
-     - at most 30 um
-   * - Feeder row, between theta and gain0 and between gain1 and phi
-     - 40
-     - one halo
-   * - Feeder row, between gain0 and gain1
+     - 172.28 um
+     - Metal3 165 and Metal5 82 of 410
+     - 236.54
+     - a 10 um and a 20 um keep-out and 206 um of cells
+   * - Feeder row, theta to gain0 and gain1 to phi
+     - 40 um
+     - none
+     - 20
+     - two 10 um keep-outs
+   * - Feeder row, gain0 to gain1
+     - 100 um
+     - Metal2 36 and Metal4 66 of 208
      - 100
-     - room for the north pins and their wires
+     - the north pins and their wires, with cells between the keep-outs
+   * - Tile channel
+     - 22.68 um
+     - none
+     - 18.90
+     - what is left of the column, blocked
+
+The channel from a tile to its bank column carries the load path from the
+banks' output registers to the tile pins and the window and flag nets of the
+centre column. It is a partial blockage, so the placer may put load-path
+buffers into it but cannot fill it. Partial blockages count as free rows in
+the utilization. The gap between the two bank pairs carries only a few wires,
+since horizontal nets can cross the SRAMs on Metal5 between the supply
+stripes, so it shrank from two 40 um halos to two 10 um keep-outs and the
+feeder band gained the height.
 
 
 Pins
@@ -302,10 +349,11 @@ against 15 mA/um, and 0.1 mA a TopVia1 cut into a tile, against 1.4 mA.
 Placement
 =========
 
-Global placement is timing-driven, with the macros fixed and the halos and
-tile columns blocked. Its target density is 0.74. The placer raises any
-target below 0.69 to that figure (GPL-0302), since the free rows leave no
-more room with cells padded by a site.
+Global placement is timing-driven, with the macros fixed and the keep-outs,
+the tile channels and the partial blockages in place. Its target density is
+0.60. In trial placements of this floorplan against the tile's
+placement-stage views, the collector's logic packed tighter at 0.70 and its
+worst path read -1.33 ns, against -0.02 ns at 0.62 and +0.03 ns at 0.60.
 
 Every SRAM pin that is tied (BIST inputs, byte masks, delay select) had a
 tie cell of its own, about 130 under each bank's pin edge. The floorplan step
@@ -316,7 +364,7 @@ the placed top's worst setup slack rose from -1.33 ns to +0.25 ns.
 The collector's 192 slot flag registers (three slots of the four sectors'
 16 flags) are fixed by the floorplan in the centre column, between the
 collector's select registers and ``out_data``. Their array is 280.80 um wide
-and 117.18 um tall, with its lower-left corner at (1976.16, 238.14) um. Each
+and 117.18 um tall, with its lower-left corner at (1976.64, 238.14) um. Each
 flag's three slot registers stand side by side, one column of groups for each
 sector, with a free row between rows of groups for the multiplexer. The
 output multiplexer that reads them is then local, and only the flag inputs

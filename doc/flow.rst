@@ -298,29 +298,35 @@ OpenROAD checks, and sets these variables:
        of each
    * - ``core_utilization``
      - both
-     - share of the core, less the area that macros and their keep-outs
-       cover, that the level's cells are to take
-   * - ``growth_allowance``
-     - tile
-     - factor on the synthesized, scan-swapped cell area for repair buffers,
-       the clock tree and hold cells
-   * - ``core_aspect``
+     - the level's utilization target, as the specification (section Sizes)
+       defines it
+   * - ``growth_allowance``, ``placed_growth``
      - both
-     - outline proportion as the level's ``floorplan.tcl`` reads it, the
-       core's height over its width for the tile and the die's width over its
-       height for the top
+     - routed and placed cell area over the synthesized, scan-swapped cell
+       area of the reference run, for repair buffers, the clock tree and
+       hold cells
+   * - ``die_rows``
+     - tile
+     - die height in rows, so that two tiles fill a column of the top
+   * - ``core_aspect``
+     - top
+     - the die's width over its height
    * - ``core_margin``
      - both
      - margin between die and core (um), rounded up to whole sites and rows
-   * - ``tile_channel``
+   * - ``tile_channel``, ``tile_channel_max``
      - top
-     - gap between the two tiles of a column (um)
+     - least and greatest gap between the two tiles of a column (um)
    * - ``block_halo``
      - top
      - distance around the tiles and SRAMs in which no rows are laid (um)
    * - ``sram_halo``, ``sram_pin_halo``
      - top
      - an SRAM's keep-out on its other edges and on its pin edge (um)
+   * - ``column_channel``, ``column_density``
+     - top
+     - width of the channel between a tile and its bank column (um), and the
+       greatest cell density (%) of its partial blockage
    * - ``bank_cells``
      - top
      - width of cells in a bank channel between the pin halos of a sector's
@@ -393,11 +399,13 @@ swap. It must call ``init_core`` with the core width, height and margin,
 which also lays the rows and the routing tracks, then place and fix the
 macros and place the pins (``place_edge_pins`` spreads ports along one edge
 in the order of a list of patterns, and a ``-`` leaves a gap of four pin
-pitches). The tile sizes its core from ``synth_area``, ``growth_allowance``
-and ``core_utilization``. The top derives its outline from the tile's
-abstract, the SRAM halos and its own cells, fixes the tiles and SRAMs, blocks
-the tile columns and the SRAM halos for cells and removes the rows under the
-blocks. The Top-level floorplan document gives the arrangement and its
+pitches). The tile takes its height from ``die_rows`` and its width
+from ``synth_area``, ``growth_allowance`` and ``core_utilization``. The top
+derives its outline from the tile's abstract, the SRAM keep-outs and its own
+cells at their routed size, fixes the tiles and SRAMs, blocks the tile
+channels and the SRAM keep-outs for cells, lays partial blockages over the
+channels between the tiles and the bank columns, and removes the rows under
+the blocks. The Top-level floorplan document gives the arrangement and its
 figures.
 
 The top's ``floorplan.tcl`` also shares the tie cells of the SRAMs' tied
@@ -586,10 +594,14 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
      - What it judges
      - Failing case
    * - ``check-floorplan``
-     - ``scripts/check_floorplan.tcl`` on the placed database. The placed
-       cells, repair buffers included, take at most one point more than
-       ``core_utilization`` of the core less the macros and their keep-outs.
-       No cell or macro lies in a keep-out, every macro has its stated
+     - ``scripts/check_floorplan.tcl`` on the placed database, and as
+       ``check-floorplan-routed`` on the level's last database in
+       ``make signoff``. Utilization is the standard-cell area, fill
+       excluded, over the rows less the hard blockages on them. Routed, it
+       lies within one point of ``core_utilization``. Placed, it lies within
+       one point of the derivation's placed figure, ``core_utilization``
+       times ``placed_growth`` over ``growth_allowance``. No cell lies in a
+       keep-out or a hard blockage, no macro in another's keep-out, every macro has its stated
        orientation, pins lie on their edges and layers, supply pins on
        ``supply_pin_layer``, every flop is a scan flop with SCD and an SCE
        from ``scan_en`` through buffers, and the scan ports exist. The
@@ -602,11 +614,15 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
      - ``check-floorplan-fault``: ``tests/cases/flow_damage_floorplan.tcl``
        moves ``flag_valid`` to the north edge, turns one scan flop back into
        a plain flop and adds 2,000 buffers. The check must fail on
-       ``pin_sides``, ``scan_flops`` and ``utilization``.
+       ``pin_sides``, ``scan_flops`` and ``utilization`` (above the figure).
+       ``tests/cases/flow_damage_utilization.tcl`` then removes a sixth of the
+       cell area from the tile's logic gates, and the check must fail on
+       ``utilization`` alone (below it).
        ``check-floorplan-channel-fault``: ``tests/cases/flow_damage_channel.tcl``
-       moves ``u_tile1`` of the placed top three rows south, which widens its
-       channel to ``u_tile0`` from 22.68 to 34.02 um and must fail
-       ``channels`` alone.
+       moves ``u_tile1`` of the routed top three rows south and ``u_tile0``
+       three rows north, which widens their channel from 18.90 to 41.58 um.
+       The check must fail ``channels``, and every other item must end as on
+       the undamaged database.
    * - (every stage log)
      - ``scripts/check_log.tcl``, as under Logs.
      - ``check-log-fault``: ``tests/cases/flow_bad_place.txt`` holds an

@@ -419,22 +419,34 @@ register file and its read multiplexers take 8,649 cells and each lane 4,231.
    * - ``pair_tile``
      - 18,057
      - 228,593
-     - 50%, with 16% growth
-     - 1159.68 x 457.38
-     - 1179.84 x 480.06
+     - 50%, with 16.2% growth
+     - 1087.68 x 487.62
+     - 1107.84 x 510.30
    * - ``pi0_veto`` (own cells)
      - 28,652
      - 500,266
-     - 52%
-     - 4213.44 x 1035.72
-     - 4233.60 x 1058.40
+     - 52%, with 20.2% growth
+     - 4214.40 x 1039.50
+     - 4234.56 x 1062.18
 
-The tile's core is its synthesized area with scan, enlarged by 16% for repair
-buffers, the clock tree and hold cells, at 50%. With 12% the routed tile
-stood at 51.6%; with 16% it stands at 50.1%. The top's
-outline is a 4:1 strip whose area holds the four tiles, the twelve SRAMs with
-their halos (40 um, 20 um on the pin edge), and the top's cells at 52%; the
-floorplan document gives the derivation.
+Utilization is the level's routed standard-cell area, fill excluded, over
+the area where its standard cells may stand: the core less the macros, their
+keep-outs and every hard placement blockage, counted as the site rows that
+remain uncovered by a hard blockage. Partial blockages hold cells and count as
+free. A level meets its target when the routed figure lies within one point
+of it. At placement the expected figure is the target scaled by the placed
+over the routed growth of the reference run P14 (45.2% in the tile, 44.4% at
+the top).
+
+The tile's core is its synthesized area with scan, enlarged by the growth of
+run P14's routed tile (228,593 um2 to 265,646 um2, 16.2%) for repair buffers,
+the clock tree and hold cells, at 50%. Its height is fixed at 135 rows of
+die, 510.30 um, so that two tiles fill a column of the top, and its width
+follows from the area. The top's outline is a 4:1 strip whose core holds the
+two tile columns, the twelve SRAMs with their keep-outs (20 um on the pin
+edge, 10 um elsewhere), and the top's cells at 52%, counted at their routed
+size with run P14's growth (500,266 um2 to 601,221 um2, 20.2%). The floorplan
+document gives the derivation.
 
 The top's own logic is larger than the planned 10,000 cells. The feeder's
 split multipliers, the collector's reader per sector and record queue, and
@@ -450,8 +462,11 @@ design review CR-1. From that commit on, an RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names the
 reason.
 
-The outlines at the freeze follow from the utilization targets as derived
-above and in the floorplan document:
+The outlines joined the limits at the freeze as goals on the die area: at
+most 566,400 um2 for the tile, its frozen outline, and at most 4,600,000 um2
+for the top, which holds four tiles that fill their columns, the twelve SRAMs
+with 20 um keep-outs and run P14's routed top cells at 52% of the area left,
+in a 4:1 strip. The outlines derived above lie within them:
 
 .. list-table::
    :header-rows: 1
@@ -459,19 +474,17 @@ above and in the floorplan document:
    * - Level
      - Core (um)
      - Die (um)
-     - Derivation
+     - Die area (um2)
+     - Goal (um2)
    * - ``pair_tile``
-     - 1159.68 x 457.38
-     - 1179.84 x 480.06
-     - synthesized area with scan (228,593 um2), enlarged by 16% for repair,
-       the clock tree and hold cells, at 50%, in the tile's aspect, with
-       10 um margins rounded to whole sites and rows
+     - 1087.68 x 487.62
+     - 1107.84 x 510.30
+     - 565,331
+     - 566,400
    * - ``pi0_veto``
-     - 4213.44 x 1035.72
-     - 4233.60 x 1058.40
-     - four tile outlines, the SRAM halos counted once (1,131,526 um2) and
-       the top's own cells (500,266 um2) at 52%, in a 4:1 strip, with
-       margins rounded to whole sites and rows
+     - 4214.40 x 1039.50
+     - 4234.56 x 1062.18
+     - 4,497,886
+     - 4,600,000
 
-Both outlines are fixed by the flow from these figures, so they can join the
-limits as the die sizes of the two levels.
+Both outlines are fixed by the flow from these figures.
