@@ -369,37 +369,56 @@ check-top-scan-fault:
 	test $$(grep -c "^PASS chain" build/faults/scan_shift_top.txt) -eq 11
 	echo "the top's scan shift simulation failed the cut chain as it should"
 
-# flat timing of the top over the tiles' own netlists and parasitics, one corner a session, each
-# level's parasitics at that corner's RC
-.PHONY: check-flat-timing check-flat-timing-slow check-flat-timing-fast check-flat-timing-fault
-flat_inputs = FLAT_TOP_NETLIST=$(TOP)/$(TOP_LAST).v FLAT_TOP_PARASITICS=$(TOP)/$(TOP_LAST).$(1).spef \
-    FLAT_TILE_NETLIST=$(TILE)/7_final.v FLAT_TILE_PARASITICS=$(TILE)/7_final.$(1).spef
+# flat timing of the top over the tiles' own netlists and parasitics, one mode and corner a session,
+# each level's parasitics at that corner's RC (nominal at typ)
+.PHONY: check-flat-timing check-flat-timing-slow check-flat-timing-typ check-flat-timing-fast check-flat-timing-fault
+FLAT_MODES := func shift
+corner_spef = $(1)$(if $(filter typ,$(2)),,.$(2)).spef
+flat_inputs = FLAT_TOP_NETLIST=$(TOP)/$(TOP_LAST).v FLAT_TOP_PARASITICS=$(call corner_spef,$(TOP)/$(TOP_LAST),$(1)) \
+    FLAT_TILE_NETLIST=$(TILE)/7_final.v FLAT_TILE_PARASITICS=$(call corner_spef,$(TILE)/7_final,$(1))
+FLAT_STA := sta -no_splash -exit -threads $(THREADS)
 
 check-flat-timing:
 	$(MAKE) check-flat-timing-slow
+	$(MAKE) check-flat-timing-typ
 	$(MAKE) check-flat-timing-fast
 
-check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%:
+check-flat-timing-slow check-flat-timing-typ check-flat-timing-fast: check-flat-timing-%:
 	$(MAKE) LEVEL=pair_tile final
 	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
-	FLAT_CORNER=$* $(call flat_inputs,$*) sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(TOP)/reports/flat_timing.$*.txt 2>&1 || \
-	    { tail -n 30 $(TOP)/reports/flat_timing.$*.txt; exit 1; }
-	grep -q "^PASS flat timing at $*$$" $(TOP)/reports/flat_timing.$*.txt
-	test $$(grep -cE "^(setup|hold)_wns_ns_$*(_into_tiles|_from_tiles)? -?[0-9]+\.[0-9]+$$" $(TOP)/reports/flat_timing.$*.txt) -eq 6
-	grep -E "^[a-z_]+_$*(_[a-z_]+)? -?[0-9.]+$$" $(TOP)/reports/flat_timing.$*.txt
+	for mode in $(FLAT_MODES); do \
+	    report=$(TOP)/reports/flat_timing.$$mode.$*.txt; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$* $(call flat_inputs,$*) $(FLAT_STA) scripts/flat_timing.tcl > $$report 2>&1 || \
+	        { tail -n 30 $$report; exit 1; }; \
+	    grep -q "^PASS flat timing in $$mode at $*$$" $$report; \
+	    test $$(grep -cE "^(PASS|FAIL) (setup|hold): " $$report) -eq 2; \
+	    test $$(grep -cE "^(setup|hold)_wns_ns_$${mode}_$*(_into_tiles|_from_tiles)? -?[0-9]+\.[0-9]+$$" $$report) -eq 6; \
+	    grep -E "^([a-z_]+_$${mode}_$*(_[a-z_]+)? -?[0-9.]+|PASS .*)$$" $$report; \
+	done
 
-# missing parasitics of the top must stop the run, and so must the tile's parasitics read in their place
+# Missing parasitics of the top must stop the run, and so must the tile's parasitics read in their
+# place. A copy of the functional SDC with the period cut by 3 ns and the hold uncertainty raised by
+# 0.15 ns must fail both setup and hold at the fast corner.
 check-flat-timing-fault:
 	$(MAKE) LEVEL=pair_tile final
 	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
 	mkdir -p build/faults
-	if FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TOP_PARASITICS=build/faults/missing.spef sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	if FLAT_MODE=func FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TOP_PARASITICS=build/faults/missing.spef $(FLAT_STA) scripts/flat_timing.tcl \
 	    > build/faults/flat_timing_missing.txt 2>&1; then echo "flat_timing passed without the top's parasitics"; exit 1; fi
 	grep -q "^FAIL input: build/faults/missing.spef is missing" build/faults/flat_timing_missing.txt
-	if FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TOP_PARASITICS=$(TILE)/7_final.slow.spef sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	if FLAT_MODE=func FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TOP_PARASITICS=$(TILE)/7_final.slow.spef $(FLAT_STA) scripts/flat_timing.tcl \
 	    > build/faults/flat_timing_unannotated.txt 2>&1; then echo "flat_timing passed with the top's nets unannotated"; exit 1; fi
 	grep -q "^FAIL annotation:" build/faults/flat_timing_unannotated.txt
-	echo "flat_timing failed the missing and the wrong parasitics as it should"
+	sed -e 's/^create_clock -name clk -period 7.5 /create_clock -name clk -period 4.5 /' \
+	    -e 's/^set_clock_uncertainty -hold 0.05 /set_clock_uncertainty -hold 0.2 /' constraints/pi0_veto.func.sdc > build/faults/pi0_veto.tight.sdc
+	grep -q "^create_clock -name clk -period 4.5 " build/faults/pi0_veto.tight.sdc
+	grep -q "^set_clock_uncertainty -hold 0.2 " build/faults/pi0_veto.tight.sdc
+	if FLAT_MODE=func FLAT_CORNER=fast $(call flat_inputs,fast) FLAT_SDC=build/faults/pi0_veto.tight.sdc $(FLAT_STA) scripts/flat_timing.tcl \
+	    > build/faults/flat_timing_tight.txt 2>&1; then echo "flat_timing passed a negative slack"; exit 1; fi
+	grep -q "^FAIL setup: worst slack -" build/faults/flat_timing_tight.txt
+	grep -q "^FAIL hold: worst slack -" build/faults/flat_timing_tight.txt
+	! grep -q "^PASS flat timing" build/faults/flat_timing_tight.txt
+	echo "flat_timing failed the missing and the wrong parasitics and the tightened clock as it should"
 
 # sign-off
 .PHONY: validate early early-top synth-top signoff ci

@@ -5,11 +5,12 @@ set corner $::env(FLAT_CORNER)
 if {$corner ni $corners} {
     error "flat timing: no corner $corner, expected one of $corners"
 }
+set mode $::env(FLAT_MODE)
 set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "pi0_veto"}]
 read_design $level
 set tile_netlist $::env(FLAT_TILE_NETLIST)
 set tile_parasitics $::env(FLAT_TILE_PARASITICS)
-set sdc constraints/$level.func.sdc
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$level.$mode.sdc"}]
 
 # Development only: without the top's parasitics the top's nets are left bare. The figures are
 # printed, and the run still ends in a failure, so that it can never stand for the check.
@@ -77,7 +78,7 @@ if {$level eq "pair_tile"} {
     }
 }
 
-# functional constraints on the built clock tree
+# the mode's constraints on the built clock tree
 set clock_tree_built 1
 read_sdc $sdc
 foreach clock [all_clocks] {
@@ -127,9 +128,9 @@ if {![info exists found_unannotated]} {
     puts "FAIL annotation: no count of unannotated drivers in the report"
     exit 1
 }
-puts "unannotated_unloaded_drivers_$corner $unloaded"
-puts "unannotated_loaded_drivers_$corner [llength $loaded]"
-puts "partially_annotated_drivers_$corner $partial"
+puts "unannotated_unloaded_drivers_${mode}_$corner $unloaded"
+puts "unannotated_loaded_drivers_${mode}_$corner [llength $loaded]"
+puts "partially_annotated_drivers_${mode}_$corner $partial"
 foreach name [lrange $loaded 0 19] {
     puts "  unannotated: $name"
 }
@@ -141,7 +142,7 @@ if {$annotation_fail} {
     }
 }
 
-# figures
+# figures, and the worst setup and hold slack held at zero or above
 proc figure {name value} {
     if {![string is double -strict $value] || abs($value) > 1e6} {
         puts "FAIL figure: $name is $value"
@@ -149,9 +150,16 @@ proc figure {name value} {
     }
     puts "$name [format %.3f $value]"
 }
-figure setup_wns_ns_$corner [sta::time_sta_ui [sta::worst_slack_cmd max]]
-figure setup_tns_ns_$corner [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-figure hold_wns_ns_$corner [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+figure setup_wns_ns_${mode}_$corner $setup_wns
+figure setup_tns_ns_${mode}_$corner [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+figure hold_wns_ns_${mode}_$corner $hold_wns
+set verdicts {}
+foreach {check slack} [list setup $setup_wns hold $hold_wns] {
+    set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
+    lappend verdicts "$verdict $check: worst slack [format %.3f $slack] ns in $mode at $corner, at least 0"
+}
 
 # paths across the tile boundaries, into the tiles and out of them
 if {[llength $tiles]} {
@@ -173,7 +181,7 @@ if {[llength $tiles]} {
                 puts "FAIL crossing: no $check path $direction the tiles"
                 exit 1
             }
-            figure ${check}_wns_ns_${corner}_${direction}_tiles [sta::time_sta_ui [[lindex $ends 0] slack]]
+            figure ${check}_wns_ns_${mode}_${corner}_${direction}_tiles [sta::time_sta_ui [[lindex $ends 0] slack]]
         }
     }
     foreach {direction pins} [list into $tile_inputs from $tile_outputs] {
@@ -189,8 +197,15 @@ report_checks -path_delay max -digits 3
 puts "\nworst hold path"
 report_checks -path_delay min -digits 3
 
+puts ""
+foreach line $verdicts {
+    puts $line
+}
 if {$bare_top} {
     puts "FAIL development run without the top's parasitics"
     exit 1
 }
-puts "PASS flat timing at $corner"
+if {[lsearch -glob $verdicts FAIL*] >= 0} {
+    exit 1
+}
+puts "PASS flat timing in $mode at $corner"
