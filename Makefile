@@ -420,6 +420,41 @@ check-flat-timing-fault:
 	! grep -q "^PASS flat timing" build/faults/flat_timing_tight.txt
 	echo "flat_timing failed the missing and the wrong parasitics and the tightened clock as it should"
 
+# the top's clock tree, flat over the tiles' own trees, one mode and corner a session
+.PHONY: check-clock-tree check-clock-tree-slow check-clock-tree-typ check-clock-tree-fast check-clock-tree-fault
+
+check-clock-tree:
+	$(MAKE) LEVEL=pair_tile final
+	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
+	status=0; $(MAKE) -k check-clock-tree-slow check-clock-tree-typ check-clock-tree-fast || status=1; \
+	    cat $(TOP)/reports/clock_tree.slow.txt $(TOP)/reports/clock_tree.typ.txt $(TOP)/reports/clock_tree.fast.txt \
+	    > $(TOP)/reports/clock_tree.txt; exit $$status
+
+check-clock-tree-slow check-clock-tree-typ check-clock-tree-fast: check-clock-tree-%:
+	rm -f $(TOP)/reports/clock_tree.$*.txt
+	for mode in $(FLAT_MODES); do \
+	    log=$(TOP)/reports/clock_tree.$$mode.$*.log; \
+	    status=0; FLAT_MODE=$$mode FLAT_CORNER=$* $(call flat_inputs,$*) $(FLAT_STA) scripts/clock_tree.tcl > $$log 2>&1 || status=$$?; \
+	    { grep -E "^([a-z_]+_$${mode}_$*(_[a-z_0-9]+)? [0-9. -]+|(PASS|FAIL) .*)$$" $$log || true; } | tee -a $(TOP)/reports/clock_tree.$*.txt; \
+	    if [ $$status -ne 0 ]; then tail -n 5 $$log; exit 1; fi; \
+	    grep -q "^PASS clock tree in $$mode at $*$$" $$log; \
+	    test $$(grep -cE "^insertion_ns_$${mode}_$*_[a-z_0-9]+ [0-9.]+ [0-9.]+ [0-9.]+$$" $$log) -ge 3; \
+	done
+
+# a copy of the top's parasitics with 0.4 pF more on u_tile3's clock pin must fail that tile's balance alone
+check-clock-tree-fault:
+	$(MAKE) LEVEL=pair_tile final
+	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
+	mkdir -p build/faults
+	FAULT_NETLIST=$(TOP)/$(TOP_LAST).v FAULT_SOURCE=$(TOP)/$(TOP_LAST).slow.spef FAULT_TARGET=build/faults/clock_tree_tile.slow.spef \
+	    FAULT_TILE=u_tile3 FAULT_CAP=0.4 python3 tests/cases/flow_load_tile_clock.py
+	if FLAT_MODE=func FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TOP_PARASITICS=build/faults/clock_tree_tile.slow.spef $(FLAT_STA) \
+	    scripts/clock_tree.tcl > build/faults/clock_tree.txt 2>&1; then echo "clock_tree passed a late tile clock"; exit 1; fi
+	grep -q "^FAIL balance u_tile3:" build/faults/clock_tree.txt
+	test $$(grep -c "^FAIL" build/faults/clock_tree.txt) -eq 1
+	test $$(grep -c "^PASS" build/faults/clock_tree.txt) -ge 6
+	echo "clock_tree failed the late tile clock as it should"
+
 # sign-off
 .PHONY: validate early early-top synth-top signoff ci
 validate:
@@ -453,6 +488,8 @@ signoff:
 	$(MAKE) check-top-scan-fault
 	$(OWN_CHECK) flat_timing $(MAKE) check-flat-timing
 	$(MAKE) check-flat-timing-fault
+	$(OWN_CHECK) clock_tree $(MAKE) check-clock-tree
+	$(MAKE) check-clock-tree-fault
 
 early-top: synth-top
 	$(MAKE) LEVEL=pair_tile abstract

@@ -398,6 +398,77 @@ Full scan uses ``sg13g2_sdfrbpq`` flip-flops in twelve chains, two in each
 tile and four in the top. In ``shift`` mode ``scan_en`` and ``test_mode`` are
 held at 1, and the clock gates pass the clock through their test enable.
 
+Clock tree
+----------
+
+The top's tree drives the top's own registers, the SRAM clock pins and the
+``clk`` pin of each tile, behind which the tile's own tree clocks the tile's
+registers. The tree is judged flat, over both levels' netlists and extracted
+parasitics, at every corner and in both modes, by the late arrival of the
+rising edge with the mode's derates. The register and SRAM pins are divided
+into groups: the top's registers, the SRAM clock pins, and the registers of
+each tile. The median of the top's registers is the reference for the others,
+since the tree step balances the tiles and aims the SRAM taps at it. The
+insertion delay itself has no limit, because the port budgets count from the
+mean clock arrival at the registers and so hold at any insertion delay.
+
+The shortest path between two registers of one group is a scan hop from ``Q``
+to the next flip-flop's scan input, with no logic between them. Hold repair
+mends such a hop with one ``sg13g2_dlygate4sd3_1`` as long as the skew across
+it stays under the hop's hold slack at zero skew, less the 5% early derate of
+its two cells and the 0.05 ns hold uncertainty. The spread of the top's
+registers, and that of each tile's, is held to this figure, so that no hop
+needs a second delay cell.
+
+A tile's budgets count from its own mean arrival, and its minimum input delay
+of 0 asks it to hold its inputs without help from the top. A path into a tile
+also carries the launching register's clock-to-output, so the median of a
+tile's registers may lie after the top's median by at most the shortest
+clock-to-output of ``sg13g2_sdfrbpq_1``, less 5%. A tile whose registers are
+clocked ahead of the top's adds skew to the paths out of it, and takes the
+skew limit.
+
+The SRAM clock pins are tapped from the tree ahead of the registers to cover
+the SRAM input hold, as design review DR-12 decided. Every SRAM clock pin must
+therefore lie ahead of the top's median, since a pin clocked after the
+registers loses time on its read path, the longest at the SRAM, and adds to
+its input hold. A lead beyond the SRAM's largest input hold time in its
+Liberty view gains no hold and takes the same time from the input setup, which
+makes that time the ceiling. The lead of about 0.8 ns at slow that DR-12 plans
+is not one of these limits.
+
+The hop figures were timed with OpenSTA 3.1.0 on the kit's Liberty views,
+with 5 fF on each net and a 50 ps clock slew. The SRAM figure is the largest
+``hold_rising`` value in the views of the three SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - Hold slack of a hop with one delay cell, zero skew
+     - 1.161
+     - 0.722
+     - 0.489
+   * - Skew limit inside the top's registers and inside each tile's
+     - 1.06
+     - 0.64
+     - 0.41
+   * - Clock-to-output of ``sg13g2_sdfrbpq_1``, shortest
+     - 0.290
+     - 0.182
+     - 0.124
+   * - A tile's median after the top's median, at most
+     - 0.27
+     - 0.17
+     - 0.11
+   * - SRAM clock pin ahead of the top's median
+     - 0 to 1.38
+     - 0 to 0.93
+     - 0 to 0.64
+
 
 Sizes
 =====
