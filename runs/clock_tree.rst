@@ -148,8 +148,12 @@ no split buffer.
      - -0.042 to +0.063
      - 0.216 to 0.327
 
-CT1's counts and arrivals come from a scratch session that is not
-committed, and the register arrivals in its tables use the tiles' slow timing
-views rather than their netlists. In the check's fault case, 0.4 pF on
-``u_tile3``'s clock pin also moved ``u_tile2``'s median by 0.034 ns, which
-was not explained.
+The check's fault case puts 0.6 pF more on ``u_tile3``'s clock pin in a copy
+of the slow SPEF, which makes that tile 0.479 ns late and fails its balance
+alone. It also moves ``u_tile2``'s median by 0.044 ns, because ``u_tile2`` is
+clocked through ``delaybuf_7_clk``, whose input hangs on the same net
+(``clknet_leaf_2_clk``) as ``u_tile3``'s pin.
+
+CT1's counts and arrivals come from a scratch session that is not committed,
+and the register arrivals in its tables use the tiles' slow timing views
+rather than their netlists.

@@ -9,7 +9,7 @@ netlist = os.environ["FAULT_NETLIST"]
 source = os.environ["FAULT_SOURCE"]
 target = os.environ["FAULT_TARGET"]
 tile = os.environ["FAULT_TILE"]
-added_cap = float(os.environ.get("FAULT_CAP", "5.0"))
+added_cap = float(os.environ["FAULT_CAP"])
 
 with open(netlist) as handle:
     found = re.search(r"\bpair_tile\s+" + re.escape(tile) + r"\s*\((.*?)\);", handle.read(), re.S)
@@ -40,6 +40,13 @@ for line in lines:
 if net not in names or tile not in names:
     sys.exit(f"{net} or {tile} not in the name map of {source}")
 
+# the file's capacitances are in units of its *C_UNIT, which carries the corner's RC factor
+unit = next((line.split() for line in lines if line.startswith("*C_UNIT")), None)
+scale = {"PF": 1.0, "FF": 1e-3}
+if not unit or len(unit) != 3 or unit[2] not in scale:
+    sys.exit(f"no capacitance unit in {source}")
+added = added_cap / (float(unit[1]) * scale[unit[2]])
+
 net_id = names[net]
 node = f"{names[tile]}:clk"
 changed = 0
@@ -59,7 +66,7 @@ for number, line in enumerate(lines):
         continue
     fields = line.split()
     if section == "*CAP" and len(fields) == 3 and fields[1] == node:
-        fields[2] = f"{float(fields[2]) + added_cap:.6g}"
+        fields[2] = f"{float(fields[2]) + added:.6g}"
         lines[number] = " ".join(fields)
         changed += 1
 if changed != 1:
@@ -67,4 +74,4 @@ if changed != 1:
 
 with open(target, "w") as handle:
     handle.write("\n".join(lines))
-print(f"{tile}/clk on {net}: {added_cap} added to its ground capacitance in {target}")
+print(f"{tile}/clk on {net}: {added_cap} pF added to its ground capacitance in {target}")
