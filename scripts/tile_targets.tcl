@@ -2,7 +2,12 @@ source flow/lib/session.tcl
 
 set database $::env(CHECK_DATABASE)
 set parasitics $::env(CHECK_PARASITICS)
-load_views slow
+# one corner a session, the slow one unless named
+set corner slow
+if {[info exists ::env(CHECK_CORNER)]} {
+    set corner $::env(CHECK_CORNER)
+}
+load_views $corner
 read_db $database
 set clock_tree_built 1
 load_constraints [lindex $modes 0]
@@ -51,7 +56,7 @@ set ok [expr {$flops > 0 && $share >= 90.0}]
 puts "[expr {$ok ? "PASS" : "FAIL"}] gated_flops: $gated of $flops register-file flops behind clock gates, [format %.1f $share]%, target 90%"
 incr failed [expr {!$ok}]
 
-# register-file read, slow corner, extracted
+# register-file read at the session's corner, extracted
 set group [lsearch -exact $timing_groups reg_file_read]
 if {$group < 0} {
     puts "FAIL reg_file_read_slack_ns: the level names no timing group reg_file_read"
@@ -60,6 +65,7 @@ if {$group < 0} {
 lassign [lrange $timing_groups $group [expr {$group + 2}]] name from to
 set slack [worst_slack -from [get_cells $from] -to [get_cells $to]]
 set ok [expr {$slack >= 0}]
-puts "[expr {$ok ? "PASS" : "FAIL"}] reg_file_read_slack_ns: [format %.3f $slack] at $corner_name(slow), extracted"
+puts "[expr {$ok ? "PASS" : "FAIL"}] reg_file_read_slack_ns: [format %.3f $slack] at $corner_name($corner), extracted\
+    ([file tail $parasitics])"
 incr failed [expr {!$ok}]
 exit [expr {$failed ? 1 : 0}]
