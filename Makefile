@@ -132,17 +132,75 @@ $(call stamp,8_gds,$(GDS_KEY)): $(call stamp,$(LAST),$(STAGE_KEY_$(LAST)))
 
 # the views that the level above or the chip reads, from the level's last database
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := $(patsubst constraints/$(LEVEL).%.sdc,%,$(SDC))
+# the typical corner is timed on the nominal extraction
+handoff_parasitics = $(BUILD)/$(LAST)$(if $(filter typ,$(1)),,.$(1)).spef
+MANIFEST := python3 scripts/handoff_manifest.py
+
 handoff:
 	$(MAKE) gds
 	$(MAKE) abstract ABSTRACT_SOURCE=$(LAST)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/$(LEVEL).gds $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_*.lib $(HANDOFF)/
 	cp $(BUILD)/$(LAST).v $(HANDOFF)/$(LEVEL).v
-	cp $(BUILD)/$(LAST).spef $(HANDOFF)/$(LEVEL).spef
-	for corner in slow fast; do cp $(BUILD)/$(LAST).$$corner.spef $(HANDOFF)/$(LEVEL).$$corner.spef; done
-	cp $(SDC) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS
+	HANDOFF_SOURCE=$(LAST) HANDOFF_NETLIST=$(HANDOFF)/$(LEVEL).pg.v $(call run,scripts/handoff_netlist.tcl,$(LOGS)/handoff_netlist.log)
+	$(CHECK_LOG) $(LOGS)/handoff_netlist.log handoff_netlist
+	$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/handoff_spef.py $(call handoff_parasitics,$(corner)) $(HANDOFF)/$(LEVEL).$(corner).spef;)
+	$(MAKE) handoff-sdc
+	$(if $(filter pair_tile,$(LEVEL)),$(MAKE) tile-targets-corners)
+	$(MANIFEST) $(HANDOFF) $(LEVEL) "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)"
+
+# Each mode and corner in a session of its own: the committed SDC with its budgets written out, and the
+# slack at every port. A second session reads the written SDC and the hand-off SPEF alone, and must
+# time every port as the committed SDC did.
+handoff_sdc = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=$(LAST) HANDOFF_PARASITICS=$(call handoff_parasitics,$(2)) \
+    HANDOFF_SDC=$(HANDOFF)/$(LEVEL).$(1).$(2).sdc HANDOFF_REPORT=$(BUILD)/reports/handoff_sdc.$(1).$(2).txt \
+    $(call run,scripts/handoff_sdc.tcl,$(LOGS)/handoff_sdc.$(1).$(2).log) && $(CHECK_LOG) $(LOGS)/handoff_sdc.$(1).$(2).log handoff_sdc
+check_handoff_sdc = CHECK_CORNER=$(2) CHECK_SOURCE=$(LAST) CHECK_PARASITICS=$(HANDOFF)/$(LEVEL).$(2).spef \
+    CHECK_SDC=$(3) CHECK_REPORT=$(BUILD)/reports/handoff_sdc.$(1).$(2).txt $(OPENROAD) scripts/check_handoff_sdc.tcl
+
+.PHONY: handoff-sdc handoff-sdc-fault handoff-manifest-fault tile-targets-corners
+handoff-sdc:
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(mode),$(corner));))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call check_handoff_sdc,$(mode),$(corner),$(HANDOFF)/$(LEVEL).$(mode).$(corner).sdc) | tee $(BUILD)/reports/check_handoff_sdc.$(mode).$(corner).txt | grep -E "^(PASS|FAIL)";))
+
+# the tile's written SDC with the maximum input delay of the load inputs 0.2 ns later must fail on those ports alone
+handoff-sdc-fault:
+	mkdir -p build/faults
+	awk '/^set_input_delay -clock clk -max [0-9.]+ \[concat \$$load_inputs \$$test_inputs\]/ {$$5 = sprintf("%.4f", $$5 + 0.2)} {print}' \
+	    build/pair_tile/handoff/pair_tile.func.slow.sdc > build/faults/pair_tile.func.slow.sdc
+	! cmp -s build/pair_tile/handoff/pair_tile.func.slow.sdc build/faults/pair_tile.func.slow.sdc
+	if $(MAKE) -s LEVEL=pair_tile handoff-sdc-fault-run > build/faults/check_handoff_sdc.txt 2>&1; then \
+	    echo "check_handoff_sdc passed a later input delay"; exit 1; fi
+	grep -q "^FAIL ld0_valid: setup" build/faults/check_handoff_sdc.txt
+	! grep -q "^FAIL flag_valid:" build/faults/check_handoff_sdc.txt
+	grep -q "^FAIL handoff_sdc:" build/faults/check_handoff_sdc.txt
+	echo "check_handoff_sdc failed the later input delay as it should"
+
+.PHONY: handoff-sdc-fault-run
+handoff-sdc-fault-run:
+	$(call check_handoff_sdc,func,slow,build/faults/pair_tile.func.slow.sdc)
+
+# a copy of the tile's hand-off without its fast SPEF must fail on that file alone
+handoff-manifest-fault:
+	rm -rf build/faults/handoff && mkdir -p build/faults && cp -r build/pair_tile/handoff build/faults/handoff
+	rm build/faults/handoff/pair_tile.fast.spef build/faults/handoff/manifest.tsv build/faults/handoff/SHA256SUMS
+	if $(MANIFEST) build/faults/handoff pair_tile "$(patsubst constraints/pair_tile.%.sdc,%,$(wildcard constraints/pair_tile.*.sdc))" "$(HANDOFF_CORNERS)" > build/faults/handoff_manifest.txt; then \
+	    echo "handoff_manifest passed a hand-off without its fast SPEF"; exit 1; fi
+	grep -q "^FAIL manifest: pair_tile.fast.spef is missing" build/faults/handoff_manifest.txt
+	test $$(grep -c "^FAIL" build/faults/handoff_manifest.txt) -eq 1
+	test ! -e build/faults/handoff/manifest.tsv
+	echo "handoff_manifest failed the missing SPEF as it should"
+
+# the register-file targets of the routed tile at each corner, each on its own corner's extraction
+tile-targets-corners:
+	rm -f $(TILE)/reports/tile_targets.corners.txt
+	$(foreach corner,$(HANDOFF_CORNERS),CHECK_CORNER=$(corner) CHECK_DATABASE=$(TILE)/7_final.odb \
+	    CHECK_PARASITICS=$(TILE)/7_final$(if $(filter typ,$(corner)),,.$(corner)).spef FLOW_LEVEL=pair_tile FLOW_BUILD=$(TILE) \
+	    $(OPENROAD) scripts/tile_targets.tcl | grep -E "^(PASS|FAIL)" | tee -a $(TILE)/reports/tile_targets.corners.txt;)
+	test $$(grep -c "^PASS reg_file_read_slack_ns:" $(TILE)/reports/tile_targets.corners.txt) -eq 3
 
 # one corner a session
 $(call stamp,5_abstract,$(ABSTRACT_KEY)): $(call stamp,$(ABSTRACT_SOURCE),$(STAGE_KEY_$(ABSTRACT_SOURCE)))
