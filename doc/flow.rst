@@ -262,18 +262,64 @@ or the chip reads into ``build/LEVEL/handoff/``. The folder is emptied first.
    * - ``LEVEL.gds``
      - the ``gds`` stage
    * - ``LEVEL.lef``, ``LEVEL_CORNER.lib``
-     - the abstract from the final database, three corners
+     - the abstract from the last database, three corners
    * - ``LEVEL.v``
      - the last stage's netlist (``7_eco.v`` or ``7_final.v``)
-   * - ``LEVEL.spef``, ``LEVEL.slow.spef``, ``LEVEL.fast.spef``
-     - the last stage's SPEF at nominal RC and its corner files
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - ``constraints/``
-   * - ``SHA256SUMS``
-     - the SHA-256 sum of every file above, also printed
+   * - ``LEVEL.pg.v``
+     - ``scripts/handoff_netlist.tcl``, the last database's netlist with
+       supply pins and without fill cells
+   * - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
+     - the last stage's SPEF at max, nominal and min RC, through
+       ``scripts/handoff_spef.py``
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - ``scripts/handoff_sdc.tcl``, each mode's SDC with its budgets
+       written out for one corner
+   * - ``manifest.tsv``, ``SHA256SUMS``
+     - ``scripts/handoff_manifest.py``, every view above with its SHA-256
 
-The top reads the tile's views from ``build/pair_tile/`` itself, not from
-the handoff folder.
+The typical corner is timed on the nominal extraction, whose capacitance
+factor is 1.0. The SPEF writer puts the run's date into the header and has no
+option to leave it out, so ``handoff_spef.py`` blanks the ``*DATE`` line of
+each copy and stops unless the source has exactly one. Identical runs then
+give identical sums.
+
+The committed SDC count their port budgets from a register chosen by the
+sign-off tool's helper. ``handoff_sdc.tcl`` reads the last database with the
+corner's views and SPEF, reads the mode's SDC after the parasitics as
+sign-off does, and writes it again with the reference register's arrival as
+a number. OpenSTA takes the reference's late arrival for a maximum delay and
+its early arrival for a minimum one, so an input delay gains that arrival
+and an output delay loses it. The clocks are set propagated in its place.
+Any other line that uses the helper stops the script. Each session also
+writes ``reports/handoff_sdc.MODE.CORNER.txt`` with the reference register,
+the clock arrivals at the level's flops, SRAMs and blocks, and the setup and
+hold slack at every port.
+
+``scripts/check_handoff_sdc.tcl`` then reads each written SDC with the
+hand-off SPEF alone, in a fresh session without the tree flag, and fails
+unless every port's setup and hold slack lies within 0.5 ps of the report
+(``reports/check_handoff_sdc.MODE.CORNER.txt``). ``handoff_manifest.py``
+fails on a missing view and on a file that is no view. At the tile,
+``handoff`` also runs ``tile-targets-corners``, the register-file check of
+``scripts/tile_targets.tcl`` at each corner on that corner's extraction
+(``reports/tile_targets.corners.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Failing case
+   * - ``handoff-sdc-fault``
+     - the tile's written ``func`` SDC at slow with the load inputs' maximum
+       delay 0.2 ns later must fail on those ports and no other
+   * - ``handoff-manifest-fault``
+     - a copy of the tile's hand-off without its fast SPEF must fail on that
+       file alone
+
+``make integration-tables HANDOFF_RUN=...`` writes the generated tables of
+the integration reference from both levels' hand-off folders and reports,
+and names the run in each. The top reads the tile's views from
+``build/pair_tile/`` itself, not from the handoff folder.
 
 Level files
 ===========
