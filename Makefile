@@ -160,7 +160,7 @@ handoff_sdc = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=$(LAST) HANDO
 check_handoff_sdc = CHECK_CORNER=$(2) CHECK_SOURCE=$(LAST) CHECK_PARASITICS=$(HANDOFF)/$(LEVEL).$(2).spef \
     CHECK_SDC=$(3) CHECK_REPORT=$(BUILD)/reports/handoff_sdc.$(1).$(2).txt $(OPENROAD) scripts/check_handoff_sdc.tcl
 
-.PHONY: handoff-sdc handoff-sdc-fault handoff-manifest-fault tile-targets-corners
+.PHONY: handoff-sdc handoff-sdc-fault handoff-manifest-fault tile-targets-corners integration-tables
 handoff-sdc:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(mode),$(corner));))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -201,6 +201,11 @@ tile-targets-corners:
 	    CHECK_PARASITICS=$(TILE)/7_final$(if $(filter typ,$(corner)),,.$(corner)).spef FLOW_LEVEL=pair_tile FLOW_BUILD=$(TILE) \
 	    $(OPENROAD) scripts/tile_targets.tcl | grep -E "^(PASS|FAIL)" | tee -a $(TILE)/reports/tile_targets.corners.txt;)
 	test $$(grep -c "^PASS reg_file_read_slack_ns:" $(TILE)/reports/tile_targets.corners.txt) -eq 3
+
+# the generated tables of the integration reference, from both levels' hand-off and reports
+integration-tables:
+	test -n "$(HANDOFF_RUN)" || { echo "integration-tables: HANDOFF_RUN must name the run whose build is read"; exit 1; }
+	HANDOFF_RUN="$(HANDOFF_RUN)" python3 scripts/integration_tables.py doc/integration.rst build/pi0_veto build/pair_tile
 
 # one corner a session
 $(call stamp,5_abstract,$(ABSTRACT_KEY)): $(call stamp,$(ABSTRACT_SOURCE),$(STAGE_KEY_$(ABSTRACT_SOURCE)))
