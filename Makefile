@@ -149,6 +149,7 @@ handoff:
 	$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/handoff_spef.py $(call handoff_parasitics,$(corner)) $(HANDOFF)/$(LEVEL).$(corner).spef;)
 	$(MAKE) handoff-sdc
 	$(if $(filter pair_tile,$(LEVEL)),$(MAKE) tile-targets-corners)
+	python3 scripts/check_handoff_lef.py $(HANDOFF)/$(LEVEL).lef $(HANDOFF)/$(LEVEL).v $(LEVEL) | tee $(BUILD)/reports/check_handoff_lef.txt
 	$(MANIFEST) $(HANDOFF) $(LEVEL) "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)"
 
 # Each mode and corner in a session of its own: the committed SDC with its budgets written out, and the
@@ -160,7 +161,7 @@ handoff_sdc = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=$(LAST) HANDO
 check_handoff_sdc = CHECK_CORNER=$(2) CHECK_SOURCE=$(LAST) CHECK_PARASITICS=$(HANDOFF)/$(LEVEL).$(2).spef \
     CHECK_SDC=$(3) CHECK_REPORT=$(BUILD)/reports/handoff_sdc.$(1).$(2).txt $(OPENROAD) scripts/check_handoff_sdc.tcl
 
-.PHONY: handoff-sdc handoff-sdc-fault handoff-manifest-fault tile-targets-corners integration-tables
+.PHONY: handoff-sdc handoff-sdc-fault handoff-manifest-fault handoff-lef-fault tile-targets-corners integration-tables
 handoff-sdc:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(mode),$(corner));))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -193,6 +194,19 @@ handoff-manifest-fault:
 	test $$(grep -c "^FAIL" build/faults/handoff_manifest.txt) -eq 1
 	test ! -e build/faults/handoff/manifest.tsv
 	echo "handoff_manifest failed the missing SPEF as it should"
+
+# a copy of the top's LEF with one VDD shape repeated on TopMetal2 must fail on the supply layer and the free layers alone
+handoff-lef-fault:
+	mkdir -p build/faults
+	awk '/^  PIN VDD$$/ {supply = 1} supply && /^ +RECT / && !done {print; print "      LAYER TopMetal2 ;"; print; print "      LAYER TopMetal1 ;"; done = 1; next} {print}' \
+	    build/pi0_veto/handoff/pi0_veto.lef > build/faults/pi0_veto.lef
+	if python3 scripts/check_handoff_lef.py build/faults/pi0_veto.lef build/pi0_veto/handoff/pi0_veto.v pi0_veto > build/faults/check_handoff_lef.txt; then \
+	    echo "check_handoff_lef passed a supply shape on TopMetal2"; exit 1; fi
+	grep -q "^FAIL free_layers: .*pin VDD on TopMetal2" build/faults/check_handoff_lef.txt
+	grep -q "^FAIL supplies:" build/faults/check_handoff_lef.txt
+	grep -q "^PASS pins:" build/faults/check_handoff_lef.txt
+	grep -q "^PASS obstructions:" build/faults/check_handoff_lef.txt
+	echo "check_handoff_lef failed the TopMetal2 shape as it should"
 
 # the register-file targets of the routed tile at each corner, each on its own corner's extraction
 tile-targets-corners:

@@ -298,8 +298,13 @@ hold slack at every port.
 ``scripts/check_handoff_sdc.tcl`` then reads each written SDC with the
 hand-off SPEF alone, in a fresh session without the tree flag, and fails
 unless every port's setup and hold slack lies within 0.5 ps of the report
-(``reports/check_handoff_sdc.MODE.CORNER.txt``). ``handoff_manifest.py``
-fails on a missing view and on a file that is no view. At the tile,
+(``reports/check_handoff_sdc.MODE.CORNER.txt``). ``scripts/check_handoff_lef.py``
+fails unless the LEF has a pin on the outline's edge for every port of the
+netlist with its direction, one power and one ground pin with shapes on the
+level's ``supply_pin_layer`` alone, obstructions on every layer up to that
+one, and no shape on any layer above it (``reports/check_handoff_lef.txt``).
+``handoff_manifest.py`` fails on a missing view and on a file that is no
+view. At the tile,
 ``handoff`` also runs ``tile-targets-corners``, the register-file check of
 ``scripts/tile_targets.tcl`` at each corner on that corner's extraction
 (``reports/tile_targets.corners.txt``).
@@ -312,6 +317,10 @@ fails on a missing view and on a file that is no view. At the tile,
    * - ``handoff-sdc-fault``
      - the tile's written ``func`` SDC at slow with the load inputs' maximum
        delay 0.2 ns later must fail on those ports and no other
+   * - ``handoff-lef-fault``
+     - a copy of the top's LEF with one ``VDD`` shape repeated on TopMetal2
+       must fail on the supply layer and the free layers, and pass the pins
+       and the obstructions
    * - ``handoff-manifest-fault``
      - a copy of the tile's hand-off without its fast SPEF must fail on that
        file alone

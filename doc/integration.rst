@@ -69,7 +69,8 @@ one corner only. ``make handoff`` then reads every written SDC with the
 hand-off SPEF alone and requires the setup and hold slack at every port to
 equal that of the committed SDC within 0.5 ps. On the build of run P14 this
 passed for all 152 ports of the tile and all 119 ports of the top, in both
-modes at all three corners.
+modes at all three corners. The LEF is held to the netlist's ports, its
+supply pins to TopMetal1 alone, and TopVia2 and TopMetal2 must be empty.
 
 
 Outline and orientation
