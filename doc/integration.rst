@@ -920,8 +920,9 @@ instances in sign-off's power report of the same run.
 Not checked at this level
 =========================
 
-* The density rules of the DRC deck were not run. The block carries no metal
-  or Activ fill, so the chip's fill must bring the block's area within them.
+* The density rules of the DRC deck were not run. The block's GDS holds
+  filler cells but no density fill, so the chip's fill must bring the
+  block's area within those rules.
 * The antenna rule at the inputs of ``pair_tile``, because the tile's LEF has
   no ``ANTENNAGATEAREA``. Every such input has a diode beside it.
 * DRC and LVS inside the tiles and the SRAMs, which sign-off at this level

@@ -114,8 +114,7 @@ def pin_rows(lef):
             groups.append({"pins": [pin], "pitch": None, "shape": shape})
         for group in groups:
             first, last = group["pins"][0], group["pins"][-1]
-            names = first[1] if len(group["pins"]) == 1 else f"``{first[1]}`` to ``{last[1]}``"
-            names = names if names.startswith("``") else f"``{names}``"
+            names = f"``{first[1]}``" if first is last else f"``{first[1]}`` to ``{last[1]}``"
             offset = (first[4][1] + first[4][3]) / 2 if edge in ("north", "south") else (first[4][0] + first[4][2]) / 2
             rows.append([edge, names, first[2].lower(), first[3],
                          number(first[0]) if first is last else f"{number(first[0])} to {number(last[0])}",
