@@ -279,7 +279,9 @@ check-floorplan-fault: place
 # a copy of the placed top with its west tiles three rows apart must fail on the channels alone
 .PHONY: check-floorplan-channel-fault
 check-floorplan-channel-fault:
-	$(MAKE) LEVEL=pi0_veto check-floorplan-routed
+	# the undamaged top's items only serve the comparison below, check-floorplan-routed judges them
+	$(MAKE) LEVEL=pi0_veto check-floorplan-routed || true
+	test -s build/pi0_veto/reports/check_floorplan_routed.txt
 	mkdir -p build/faults
 	FAULT_SOURCE=build/pi0_veto/$(TOP_LAST).odb FAULT_TARGET=build/faults/top_channel.odb $(OPENROAD) tests/cases/flow_damage_channel.tcl > build/faults/damage_channel.log
 	if CHECK_DATABASE=build/faults/top_channel.odb FLOW_LEVEL=pi0_veto FLOW_BUILD=build/pi0_veto $(OPENROAD) scripts/check_floorplan.tcl \
@@ -554,8 +556,10 @@ signoff:
 	$(MAKE) LEVEL=pair_tile check-tile-scan check-tile-targets check-topmetal2 check-current-density check-reset-four-state
 	$(MAKE) LEVEL=pair_tile check-tile-scan-fault check-tile-targets-fault check-current-density-fault
 	$(MAKE) LEVEL=pi0_veto handoff
-	$(MAKE) LEVEL=pair_tile check-floorplan-routed
-	$(MAKE) LEVEL=pi0_veto check-floorplan-routed check-floorplan-channel-fault
+	$(MAKE) handoff-sdc-fault handoff-manifest-fault handoff-lef-fault
+	$(OWN_CHECK) tile_utilization $(MAKE) LEVEL=pair_tile check-floorplan-routed
+	$(OWN_CHECK) top_utilization $(MAKE) LEVEL=pi0_veto check-floorplan-routed
+	$(MAKE) check-floorplan-channel-fault
 	signoff run signoff/pi0_veto.toml -j $(SIGNOFF_CORES) | tee build/pi0_veto/reports/signoff.txt
 	$(MAKE) LEVEL=pi0_veto check-topmetal2 check-topmetal2-fault
 	$(OWN_CHECK) current_density $(MAKE) LEVEL=pi0_veto check-current-density
