@@ -597,10 +597,10 @@ on this kit once the power grid is built.
 Tile outline
 ============
 
-The tile's outline follows from its synthesized area, enlarged by 16% for
-repair buffers, the clock tree and hold cells, at 50% utilization, in
-proportions of 1280 by 500, which place two tiles on each side of the spine
-within the block's 4:1 outline:
+The tile's outline follows from its synthesized area, enlarged by the routed
+growth of run P14's tile (16.2%) for repair buffers, the clock tree and hold
+cells, at 50% utilization. Its height is 135 rows of die, so that two tiles
+fill a column of the top:
 
 .. list-table::
    :header-rows: 1
@@ -611,18 +611,19 @@ within the block's 4:1 outline:
      - 18,057 cells, 209,039 um2
    * - 1,347 flops from ``sg13g2_dfrbpq_1`` (49.0 um2) to ``sg13g2_sdfrbpq_1`` (63.5 um2)
      - 228,593 um2
-   * - Core, 16% growth at 50%
-     - 530,335 um2
-   * - Height, the square root of area times 500/1280, up to whole rows of 3.78 um
-     - 455.14 um, 121 rows, 457.38 um
-   * - Width, area over height, up to whole sites of 0.48 um
-     - 1159.68 um
+   * - Core, 16.21% growth at 50%
+     - 531,295 um2
    * - Margins, whole sites and rows (21 sites, 3 rows)
      - 10.08 um and 11.34 um
+   * - Height, 135 rows of die less the margins
+     - 487.62 um, 129 rows
+   * - Width, area over height, up to whole sites of 0.48 um
+     - 1089.60 um
    * - Die
-     - 1179.84 x 480.06 um
+     - 1109.76 x 510.30 um
 
-After routing the cells take 265,646 um2, 50.1% of the core.
+In trial T15A the routed cells took 264,888 um2 of the core's 530,375 um2 of
+rows.
 All 153 signal pins lie on Metal3 along the east edge, 2.52 um apart, in the
 order ``ld0``, ``ld1``, the clock, reset and test group, ``win`` and ``flag``,
 with a gap on either side of the clock, reset and test group and before
@@ -756,9 +757,20 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
        mode with propagated clocks. Every input must exist, the top must hold
        four tiles, at most 10 loaded drivers may lack parasitics, and the six
        worst slacks (setup and hold, overall, into the tiles and out of them)
-       must be reported. The slacks are reported and not held to a limit.
+       must be reported. Setup and hold must be at zero or above in
+       ``func`` and ``shift`` at the slow, typical and fast corners.
      - ``check-flat-timing-fault``: a missing top SPEF must fail as a missing
-       input, and the tile's SPEF read in its place must fail the annotation.
+       input, the tile's SPEF read in its place must fail the annotation,
+       and the functional SDC with a 4.5 ns period and 0.2 ns of hold
+       uncertainty must fail setup and hold.
+   * - ``check-clock-tree``
+     - ``scripts/clock_tree.tcl``, flat over both levels as above, in each
+       mode and corner: insertion delay and skew from ``clk`` to the top's
+       registers, to the SRAM clock pins and to each tile's registers, held
+       to the limits of the specification (section Clocks, reset and test,
+       Clock tree). Figures go to ``clock_tree.txt``.
+     - ``check-clock-tree-fault``: 0.6 pF added to a tile's clock input in a
+       copy of the top's SPEF must fail that tile's lead on the top.
 
 At the top, the final database, netlist and SPEF that these checks read are
 those of the routed ECO (``7_eco.*``); at the tile they are ``7_final.*``.
@@ -794,7 +806,8 @@ order:
    * - 5
      - ``make LEVEL=pi0_veto handoff``
    * - 6
-     - ``check-floorplan`` on both levels and
+     - the hand-off faults (``handoff-sdc-fault``, ``handoff-manifest-fault``,
+       ``handoff-lef-fault``), ``check-floorplan-routed`` on both levels and
        ``check-floorplan-channel-fault``
    * - 7
      - ``signoff run signoff/pi0_veto.toml``, kept in
@@ -804,7 +817,7 @@ order:
    * - 9
      - the top's ``check-current-density``, ``check-reset-four-state`` and
        its fault case, ``check-top-scan`` and its fault case,
-       ``check-flat-timing`` and its fault case
+       ``check-flat-timing`` and ``check-clock-tree`` with their fault cases
 
 Each ``signoff run`` uses ``SIGNOFF_CORES`` cores (12) and writes to
 ``build/signoff/LEVEL/``, from which ``check-current-density`` reads the
@@ -814,10 +827,12 @@ fails is on the pending list. ``SIGNOFF FAIL`` and ``SIGNOFF ERROR`` stop
 the run. Only ``SIGNOFF PASS`` signs a level off, so the outcome of a
 completed ``make signoff`` is read from the two ``signoff.txt`` reports.
 
-A project check that fails stops the run, except the top's current density,
-four-state reset, scan shift and flat timing. These run through
-``scripts/pending_check.sh`` under the keys ``current_density``,
-``four_state_reset``, ``top_scan_shift`` and ``flat_timing``. When
+A project check that fails stops the run, except the routed utilization of
+each level and the top's current density, four-state reset, scan shift, flat
+timing and clock tree. These run through ``scripts/pending_check.sh`` under
+the keys ``tile_utilization``, ``top_utilization``, ``current_density``,
+``four_state_reset``, ``top_scan_shift``, ``flat_timing`` and
+``clock_tree``. When
 ``signoff/pending`` has a row for the key, the check may fail without stopping
 the run and prints ``PENDING``. A listed check that passes stops the run, so
 that its row gets removed. The fault cases run without the pending list, so

@@ -62,8 +62,8 @@ copies carry an empty ``*DATE``. Two runs that give the same database then
 give the same sums.
 
 The committed constraints count their port budgets from the clock arrival at
-a register that a helper of the sign-off tool chooses when the SDC is read.
-The chip does not have that helper, so ``scripts/handoff_sdc.tcl`` writes
+a register that the sign-off tool's SDC procedures choose when the SDC is
+read. The chip does not have those procedures, so ``scripts/handoff_sdc.tcl`` writes
 each mode's constraints again with that arrival as a number, which holds for
 one corner only. ``make handoff`` then reads every written SDC with the
 hand-off SPEF alone and requires the setup and hold slack at every port to
@@ -529,7 +529,7 @@ Clock
 ``shift``, and the constraints give it a 50% duty cycle. The table gives the
 arrival of the rising edge at the block's clock pins after the edge at
 ``clk``, on the flow's extraction of each corner with the 5% derates. The
-mean is the helper's mean over the block's own flops, and the reference
+mean is the SDC procedures' mean over the block's own flops, and the reference
 register is the flop nearest that mean at every corner, whose late and early
 arrivals the port budgets count from. The last column gives the clock-tree
 arcs of the Liberty view, which was written at nominal RC.

@@ -491,8 +491,8 @@ register file and its read multiplexers take 8,649 cells and each lane 4,231.
      - 18,057
      - 228,593
      - 50%, with 16.2% growth
-     - 1087.68 x 487.62
-     - 1107.84 x 510.30
+     - 1089.60 x 487.62
+     - 1109.76 x 510.30
    * - ``pi0_veto`` (own cells)
      - 28,652
      - 500,266
@@ -548,9 +548,9 @@ in a 4:1 strip. The outlines derived above lie within them:
      - Die area (um2)
      - Goal (um2)
    * - ``pair_tile``
-     - 1087.68 x 487.62
-     - 1107.84 x 510.30
-     - 565,331
+     - 1089.60 x 487.62
+     - 1109.76 x 510.30
+     - 566,310
      - 566,400
    * - ``pi0_veto``
      - 4214.40 x 1039.50

@@ -43,7 +43,9 @@ address copies could be placed better.
 Reshaped tile and its density
 =============================
 
-The tile was reshaped to fill its column at the top (1107.84 x 510.30 um).
+The tile was reshaped to fill its column at the top. The trials below used
+the first growth allowance of 1.16 (core 1087.68 x 487.62 um); the committed
+allowance of 1.1621, P14's routed growth, gives 1089.60 x 487.62 um.
 Routed at the old target density of 0.62, its west fifth is nearly empty,
 as it was in P14. The pins all lie on the east edge, and at 50% utilization a
 local density of 0.62 needs only about four fifths of the core's width, so
@@ -52,7 +54,7 @@ read-address fanout, driven through the buffer chain that ``repair_design``
 builds, pulls the operand registers of the lanes towards the scheduler in the
 same direction. Two trials took the reshaped tile to its final stage from
 the same netlist and floorplan, at 0.62 (T15A) and at 0.52 (T15B), both at
-four threads in scratch checkouts of commit aba0c91.
+four threads in scratch checkouts of the working tree before commit aba0c91.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ set parasitics $::env(CHECK_PARASITICS)
 set constraints $::env(CHECK_SDC)
 set report $::env(CHECK_REPORT)
 
-# the written-out SDC alone, with no helper and no tree flag
+# the written-out SDC alone, without the sign-off procedures and the tree flag
 open_stage $source $corner
 read_spef $parasitics
 read_sdc $constraints

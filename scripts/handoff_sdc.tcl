@@ -93,9 +93,9 @@ foreach row $slacks {
 }
 close $handle
 
-# The committed SDC with the helper's reference pin written out as numbers. OpenSTA takes the reference
+# The committed SDC with the sign-off procedures' reference pin written out as numbers. OpenSTA takes the reference
 # pin's late arrival for a -max delay and its early one for a -min delay, on inputs and outputs alike, so
-# an input delay gains that arrival and an output delay loses it. Any other use of the helper stops the script.
+# an input delay gains that arrival and an output delay loses it. Any other use of those procedures stops the script.
 set handle [open $sdc($mode)]
 set lines [split [string trimright [read $handle] \n] \n]
 close $handle
@@ -131,7 +131,7 @@ foreach line $lines {
     }
     if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff} $line] ||
             ($budget_variable ne "" && [string first "\$$budget_variable" $line] >= 0)} {
-        error "handoff_sdc: unparsed use of the clock-arrival helper in $sdc($mode): $line"
+        error "handoff_sdc: unparsed use of the clock-arrival procedures in $sdc($mode): $line"
     }
     lappend written $line
 }

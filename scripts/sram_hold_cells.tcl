@@ -1,0 +1,48 @@
+# Counts the hold cells (repair's delay cells) on the paths into the SRAM inputs of a routed database:
+# a hold cell counts when its output reaches an SRAM pin through buffers and hold cells alone.
+read_db $::env(CHECK_DATABASE)
+set block [ord::get_db_block]
+set hold_master sg13g2_dlygate4sd3_1
+
+proc passes_through {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $name] || $name eq $::hold_master}]
+}
+
+proc reaches_sram {net depth} {
+    if {$depth > 16} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "pair_tile"} {
+            return 1
+        }
+        if {[passes_through $inst]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && [reaches_sram $output [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set total 0
+set on_sram 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne $hold_master} continue
+    incr total
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [reaches_sram $output 0]} {
+        incr on_sram
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+if {!$total} {
+    error "sram_hold_cells: no $hold_master in $::env(CHECK_DATABASE)"
+}
+puts "hold cells: $total in all, $on_sram on SRAM inputs, [format %.0f $area] um2"
