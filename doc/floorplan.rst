@@ -72,10 +72,10 @@ placed keep-outs until it settles. The height follows from the die's aspect of
    * - Step
      - Figure
    * - Tile abstract
-     - 1107.84 x 510.30 um, 135 rows
+     - 1109.76 x 510.30 um, 135 rows
    * - Tile columns with the row cut on their spine edge, SRAMs and keep-outs,
        counted once
-     - 3,224,282 um2
+     - 3,228,273 um2
    * - Top cells, 500,266 um2 synthesized with scan and without synthesis
        buffers, grown by 1.2018
      - 601,230 um2
@@ -86,9 +86,9 @@ placed keep-outs until it settles. The height follows from the die's aspect of
    * - Core height from the aspect, up to whole rows of 3.78 um
      - 1039.50 um (275 rows)
    * - Core width from the area, up to whole sites of 0.48 um
-     - 4214.40 um
+     - 4218.24 um
    * - Die
-     - 4234.56 x 1062.18 um (3.99 to 1), 4,497,886 um2
+     - 4238.40 x 1062.18 um (3.99 to 1), 4,501,944 um2
    * - Free rows and the expected utilization
      - 1,156,587 um2, 52.0%
 
@@ -125,43 +125,43 @@ Every macro is fixed on the site grid.
      - 11.34
      - R0
    * - ``u_tile2``
-     - 3116.64
+     - 3118.56
      - 11.34
      - MY
    * - ``u_tile3``
-     - 3116.64
+     - 3118.56
      - 540.54
      - MY
    * - ``u_feeder.u_theta``
-     - 1393.44
+     - 1395.36
      - 929.88
      - R0
    * - ``u_feeder.u_gain0``
-     - 1830.24
+     - 1832.16
      - 929.88
      - R0
    * - ``u_feeder.u_gain1``
-     - 2167.68
+     - 2169.60
      - 929.88
      - R0
    * - ``u_feeder.u_phi``
-     - 2424.48
+     - 2426.40
      - 929.88
      - R0
    * - ``u_lists.u_list0_0``, ``u_lists.u_list3_0``
-     - 1153.92, 2484.00
+     - 1155.84, 2485.92
      - 362.88
      - MX
    * - ``u_lists.u_list0_1``, ``u_lists.u_list3_1``
-     - 1153.92, 2484.00
+     - 1155.84, 2485.92
      - 574.56
      - R0
    * - ``u_lists.u_list1_0``, ``u_lists.u_list2_0``
-     - 1153.92, 2484.00
+     - 1155.84, 2485.92
      - 11.34
      - MX
    * - ``u_lists.u_list1_1``, ``u_lists.u_list2_1``
-     - 1153.92, 2484.00
+     - 1155.84, 2485.92
      - 223.02
      - R0
 
@@ -269,11 +269,11 @@ middle of their edge.
      - ``scan_in[0]`` to ``scan_in[11]``, ``test_mode``, ``scan_en``,
        ``clk``, ``rst_n``, ``in_valid``, ``in_ready``, ``in_data[0]`` to
        ``in_data[39]``
-     - 2083.68 to 2165.76
+     - 2078.40 to 2160.48
    * - south
      - ``out_valid``, ``out_ready``, ``out_data[0]`` to ``out_data[47]``,
        ``scan_out[0]`` to ``scan_out[11]``
-     - 2080.80 to 2168.64
+     - 2075.52 to 2163.36
 
 The north pins lie over the 100 um gap between the two gain tables, so their
 wires reach the feeder band without crossing an SRAM.
@@ -364,7 +364,7 @@ the placed top's worst setup slack rose from -1.33 ns to +0.25 ns.
 The collector's 192 slot flag registers (three slots of the four sectors'
 16 flags) are fixed by the floorplan in the centre column, between the
 collector's select registers and ``out_data``. Their array is 280.80 um wide
-and 117.18 um tall, with its lower-left corner at (1976.64, 238.14) um. Each
+and 117.18 um tall, with its lower-left corner at (1978.56, 238.14) um. Each
 flag's three slot registers stand side by side, one column of groups for each
 sector, with a free row between rows of groups for the multiplexer. The
 output multiplexer that reads them is then local, and only the flag inputs

@@ -497,8 +497,8 @@ register file and its read multiplexers take 8,649 cells and each lane 4,231.
      - 28,652
      - 500,266
      - 52%, with 20.2% growth
-     - 4214.40 x 1039.50
-     - 4234.56 x 1062.18
+     - 4218.24 x 1039.50
+     - 4238.40 x 1062.18
 
 Utilization is the level's routed standard-cell area, fill excluded, over
 the area where its standard cells may stand: the core less the macros, their
@@ -553,9 +553,9 @@ in a 4:1 strip. The outlines derived above lie within them:
      - 566,310
      - 566,400
    * - ``pi0_veto``
-     - 4214.40 x 1039.50
-     - 4234.56 x 1062.18
-     - 4,497,886
+     - 4218.24 x 1039.50
+     - 4238.40 x 1062.18
+     - 4,501,944
      - 4,600,000
 
 Both outlines are fixed by the flow from these figures.
