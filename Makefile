@@ -22,8 +22,9 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 CHECK_LOG := tclsh scripts/check_log.tcl
 
-# run SCRIPT LOG: one OpenROAD session, its log kept and shown in part when it fails
-run = { echo "flow: $(THREADS) threads"; $(OPENROAD) $(1); } > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+# run SCRIPT LOG: one OpenROAD session, its log kept and shown in part when it fails; OpenROAD opens
+# the log with the thread count (ORD-0030)
+run = $(OPENROAD) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 # timed STAGE COMMAND: the command's wall time goes to the level's stage_times.txt
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/reports/stage_times.txt
 
