@@ -89,13 +89,20 @@ First review
      - The outline of the first plan left too little room beside the SRAMs
        for the top's cells at 52% utilization.
      - serious
-     - The outline is set from the synthesized areas, with 20 um halos.
-     - utilization of the placed top
+     - The outline is set from the synthesized areas grown by the routed
+       growth of run P14, with keep-outs of 20 um on an SRAM's pin edge and
+       10 um elsewhere, the tiles filling their columns and the channels
+       sized from the wires that cross them.
+     - utilization of the routed top within a point of 52%
+       (``check-floorplan-routed``)
    * - DR-10
      - The tile was sized without its clock tree and repair buffers.
      - serious
-     - The tile's size is set from the synthesized area at 50% utilization.
-     - utilization of the placed tile
+     - The tile's size is set from the synthesized area grown by the routed
+       growth of run P14 at 50% utilization, 135 rows tall so that two
+       tiles fill a column of the top.
+     - utilization of the routed tile within a point of 50%
+       (``check-floorplan-routed``)
    * - DR-11
      - A scan flip-flop takes about 0.8 ns of clock-to-output and setup, so a
        mass product at its natural widths does not fit one stage.
