@@ -660,7 +660,7 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
        keep-out or a hard blockage, no macro in another's keep-out, every macro has its stated
        orientation, pins lie on their edges and layers, supply pins on
        ``supply_pin_layer``, every flop is a scan flop with SCD and an SCE
-       from ``scan_en`` through buffers, and the scan ports exist. The
+       from ``scan_en`` through buffers and delay cells, and the scan ports exist. The
        level's layers and the database's shapes stay within the locked
        limits' ``top_layer`` and ``top_supply_layer``. Every channel
        between two partitions, a gap between facing tile edges that no

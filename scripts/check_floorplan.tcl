@@ -314,7 +314,11 @@ proc driven_by_port {net port} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]

@@ -1,6 +1,7 @@
 # warnings that a stage may print, with the reason each is harmless
 set harmless {
     RSZ-0062 "setup repair stopped short of its margin; the stage's timing report gives the slack, and sign-off judges it"
+    RSZ-0064 "hold repair stopped short of its margin; the stage's timing report gives the slack, and sign-off judges it"
     DRT-0418 "the SRAMs' pins lie off the routing grid and the router reaches them off-grid; on run P5 sign-off's routing, DRC and LVS checks passed"
 }
 

@@ -67,7 +67,9 @@ set scan_column_width 30.0
 # clock tree and timing repair, at both corners of the sign-off
 set repair_corners {slow fast}
 set setup_margin 0.05
-set hold_margin 0.05
+# Hold is repaired on global-route parasitics. In trial F1 the tiles' flag outputs into the collector's
+# slot registers read +0.07 ns there and -0.012 ns at fast once extracted, so the margin is 0.10 ns.
+set hold_margin 0.10
 
 # routing: at 0.65 on Metal2 and 0.5 on Metal3 the bank channels overflowed
 set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
