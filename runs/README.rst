@@ -396,6 +396,72 @@ standard-cell area of the level without macros and fill.
      - 0 (sign-off DRC)
      - 265,650 (sign-off)
      - about 6 min (10 jobs)
+   * - T15A
+     - ``pair_tile``
+     - working tree before aba0c91, density 0.62, growth 1.16, four threads
+     - final
+     - +0.666
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0 (router)
+     - 264,888
+     - route 1,252 s
+   * - T15B
+     - ``pair_tile``
+     - as T15A, density 0.52
+     - final
+     - +0.490
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0 (router)
+     - 266,069
+     - route 928 s
+   * - F1
+     - ``pi0_veto``
+     - working tree of 7e1be17 in the project's folder, T15B's tile views
+     - final, routed ECO
+     - +0.085 routed ECO (-0.702 final)
+     - 0
+     - -0.012 routed ECO (fast)
+     - 0 (route stage)
+     - 0 (router)
+     - 607,483 (52.6%)
+     - route 2,639 s, final 2,020 s, routed ECO 354 s
+   * - P15
+     - both
+     - 7e1be17, ``make signoff`` from a fresh clone
+     - stopped in the tile's sign-off to restart on a newer commit
+     -
+     -
+     -
+     -
+     -
+     -
+     - about 25 min
+   * - P16
+     - both
+     - 1afd362, ``make signoff`` from a fresh clone
+     - the tile's hand-off netlist: a shell syntax error in the run macro stopped it
+     -
+     -
+     -
+     -
+     -
+     -
+     - about 25 min
+   * - P17
+     - both
+     - 6baa1cd, ``make signoff`` from a fresh clone
+     - the tile's sign-off, ``SIGNOFF FAIL`` on the record alone (setup +0.889 ns against the recorded +0.675 ns); ``signoff run --record`` in its clone then passed with 27 checks
+     - +0.889 signoff
+     - 0
+     - +0.084 signoff
+     - 0
+     - 0 (sign-off DRC)
+     - 264,325 (49.7%)
+     - about 40 min
    * - B1
      - bench
      - cae67b6, then 06ebb72

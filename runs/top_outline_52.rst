@@ -1,0 +1,149 @@
+=================================
+pi0_veto at 52% of its free rows
+=================================
+
+Run P14 signed off with 601,221 um2 of routed top cells in an outline whose
+free rows, counted as the specification now defines them, held about
+792,000 um2: 76%, where the target is 52%. The old count took the synthesized
+area over a core that still held the blocked strips above and below each
+tile, and the floorplan check took the keep-outs as 20 um where the
+floorplan blocked 40 um. The tile was reshaped to 135 rows so that two tiles
+fill a column, the strips went, and the top was sized again for P14's routed
+growth (1.2018) at 52%.
+
+Channels
+========
+
+``scripts/channel_crossings.py`` counted the routed wires of P14's
+``7_eco.def`` along and across every channel between two facing macros.
+The most crowded copy of each channel:
+
+.. code-block:: text
+
+   channel                              gap_um  along: layer wires/tracks
+   rows     u_list0_0 | u_list0_1        92.90  along: Metal3 95/221 Metal5 89/221
+   rows     u_list3_0 | u_list3_1        92.90  along: Metal3 113/221 Metal5 104/221
+   rows     u_list2_1 | u_list3_0        81.56  along: Metal3 18/194
+   rows     u_list1_1 | u_list0_0        81.56  along: Metal3 10/194 Metal5 3/194
+   columns  u_list3_0 | u_tile2          40.00  along: Metal2 34/83 Metal4 48/83
+   rows     u_list0_1 | u_theta         172.28  along: Metal3 165/410 Metal5 82/410
+   columns  u_gain0 | u_gain1           100.16  along: Metal2 36/208 Metal4 66/208
+   columns  u_theta | u_gain0            40.32  along: none
+
+The gap between the bank pairs carried at most 21 wires on 194 tracks a
+layer, since horizontal nets cross the SRAMs on Metal5 between the supply
+stripes. It shrank to two 10 um keep-outs (21.08 um). The channel from a tile
+to its bank column carried up to 48 wires on Metal4 of 84 tracks and stays
+36 um wide, a third of it hard keep-out and the rest open to cells at 30%.
+The floorplan document gives the full table.
+
+Placement density
+=================
+
+Three placements of the new floorplan, against the tile's placement-stage
+views, compared the target density (scratch checkouts of 7e1be17's working
+tree; 0.70 and 0.62 at four threads, 0.60 at six):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Placed WNS (ns)
+     - Placed TNS (ns)
+   * - 0.70
+     - -1.325
+     - -74.4
+   * - 0.62
+     - -0.015
+     - -0.111
+   * - 0.60
+     - +0.027
+     - 0
+
+At 0.70 the collector's logic packs tighter and its wires to the queue
+entries grow (``u_collector.arrived[45]`` to ``g_queue[*].entry[34]``). The
+flow keeps 0.60.
+
+Trial F1
+========
+
+F1 took the new top through routing and its final stages in the project's
+own folder, from the working tree of commit 7e1be17, against the views of the
+trial tile T15B (a core of 1087.68 um, 1.92 um narrower than the committed
+tile, so its outline is 3.84 um narrower than the committed one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - F1
+     - P14
+   * - Placement, WNS / TNS (ns)
+     - -0.100 / -0.100
+     - +0.214 / 0
+   * - Clock tree, setup / hold (ns)
+     - +0.057 / +0.050
+     - +0.065 / +0.050
+   * - Register leaves, median at slow (ns)
+     - 3.141
+     - 2.753
+   * - SRAM clock pins at slow (ns)
+     - 2.473 to 2.639
+     - 2.000 to 2.292
+   * - Global route overflow, extra rounds
+     - 0, 9
+     - 0, 4
+   * - Metal2 to Metal5 use
+     - 31.3, 35.8, 9.5, 12.9%
+     - 31.3, 35.1, 11.2, 14.6%
+   * - Setup at global route, before / after repair (ns)
+     - -1.842 / -0.065
+     - -0.660 / -0.073
+   * - Pins over their slew limit after the route stage
+     - 62
+     - 23
+   * - Route stage, violations and time
+     - 0 after 3 antenna rounds, 2,639 s
+     - 0, 2,626 s
+   * - Cells after the route stage (um2)
+     - 593,500
+     - 591,848
+   * - Final stage, setup / hold (ns)
+     - -0.702 / -0.013 (fast)
+     - -0.114 / +0.056
+   * - Routed ECO, setup / hold (ns)
+     - +0.085 / -0.012 (fast)
+     - +0.105 / +0.056
+   * - Routed cells (um2), utilization
+     - 607,483, 52.6%
+     - 601,221
+
+The final stage's worst path ran from ``u_collector.arrived[96]`` to
+``u_collector.g_queue[11].entry[37]``: a ``sg13g2_buf_1`` driving 0.212 pF
+(1.04 ns), a ``sg13g2_nand2_1`` driving 0.133 pF (1.05 ns), and the capture
+register behind its queue entry's clock gate 0.45 ns ahead of the launch. The
+routed ECO sized both drivers up and closed setup at +0.085 ns. It does not
+repair hold, and hold at fast ended at -0.012 ns on three of the tiles'
+``flag_bits[7]`` outputs into the collector's slot registers:
+
+.. code-block:: text
+
+   Startpoint: u_tile3 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_collector.g_slot[0].flags[55]$_DFF_P_
+      0.461    0.461   clock network delay (propagated)
+      0.759    1.219 v u_tile3/flag_bits[7] (pair_tile)
+      1.393    1.393   clock network delay (propagated)
+             -0.012   slack (VIOLATED)
+
+The final stage's hold repair had these endpoints at +0.07 ns on
+global-route parasitics and stopped with RSZ-0064, which the log check did
+not yet allow, so a ``make`` run would have stopped there. The tile's fast
+view now comes from its minimum-RC extraction, which makes its outputs
+earlier than the nominal view did. At fast, 3 endpoints lay under 0 ns of
+hold, 29 under 0.05 ns, 198 under 0.10 ns and 1,396 under 0.15 ns. The top's
+hold margin became 0.10 ns (about 200 more endpoints to pad), RSZ-0064 joined
+RSZ-0062 as a warning that the log check passes, since the stage's report
+gives the slack and sign-off judges it, and the floorplan check's
+scan-enable trace now passes the delay cells that hold repair put on
+``scan_en`` (``u_feeder.stage_raw[0]`` and two more in F1). F1 routed the new
+outline at 52.6% of its free rows, within the target's point.
