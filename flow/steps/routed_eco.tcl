@@ -48,6 +48,13 @@ unsuppress_message STA 1651
 # size stays only where it gains at the endpoint without a loss in setup or hold anywhere else.
 size_for_setup $routed_eco_setup_target $hold_margin
 
+# A driver at its largest drive whose output slew on such a path is over 1 ns, well under the cells'
+# 2.5 ns limit, sits on a long wire (run P18: a sg13g2_o21ai_1 at 4.2 ns driving 0.29 pF in the
+# collector), so it gets a buffer at its pin.
+suppress_message STA 1651
+buffer_slow_drivers $routed_eco_setup_target 1.0 routed_eco_setup
+unsuppress_message STA 1651
+
 set setup_sized [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_sized [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "routed_eco: after sizing on the extraction, setup [format %.3f $setup_sized] ns, hold [format %.3f $hold_sized] ns"
