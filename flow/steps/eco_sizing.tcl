@@ -183,40 +183,6 @@ proc size_for_setup {target hold_margin} {
     puts "eco_sizing: $kept cells sized for setup in $trials trials"
 }
 
-# Setup: a driver on a path under TARGET that is at its largest drive and whose output slew is over
-# SLEW_LIMIT (ns) gets a buffer at its pin that drives the net's loads (named PREFIX_N). Such a driver
-# sits on a long wire that sizing cannot mend. As with a load buffer, the net keeps its routed
-# parasitics on the driver's side until it is routed again, so the buffer is judged after the route.
-proc buffer_slow_drivers {target slew_limit buffer_prefix} {
-    set ends [find_timing_paths -path_delay max -slack_max $target -group_path_count 200 -endpoint_path_count 1]
-    set seen [dict create]
-    set buffered 0
-    foreach end $ends {
-        foreach pin [[$end path] pins] {
-            if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output" || [sta::is_clock $pin]} continue
-            set name [get_full_name $pin]
-            if {[dict exists $seen $name] || [dict exists $::load_buffered $name]} continue
-            dict set seen $name 1
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            if {[[$inst getMaster] isBlock] || [llength [larger_drives [[$inst getMaster] getName]]]} continue
-            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-            if {$slew <= $slew_limit} continue
-            set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-            if {$iterm eq "NULL"} {
-                error "eco_sizing: no pin $name in the database"
-            }
-            set box [$iterm getBBox]
-            set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-            insert_buffer -buffer_cell $::load_buffer_cell -net [$pin net] -location $location \
-                -buffer_name ${buffer_prefix}_$buffered -net_name ${buffer_prefix}_net_$buffered
-            puts "eco_sizing: $name ([[$inst getMaster] getName]) at [format %.3f $slew] ns of slew buffered as ${buffer_prefix}_$buffered"
-            incr buffered
-        }
-    }
-    puts "eco_sizing: $buffered drivers at their largest drive buffered for setup, judged after the route"
-}
-
 # A cell that grows in place overlaps its neighbours, and where the rows are full the legalizer takes
 # it to the nearest gap, which was up to 250 um away (trial of this stage on run P12's final
 # database: u_lists.u_list3_1.read_data[14], whose SRAM output then drove 0.14 pF against 0.06).
