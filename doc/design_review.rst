@@ -115,8 +115,10 @@ First review
        to 2,000 delay cells.
      - minor
      - The SRAM clock pins are tapped early from the tree; the top's area
-       allows for the delay cells otherwise.
-     - hold at both corners after the top's clock tree
+       allows for the delay cells otherwise. Open: run P18C reached 0.546 to
+       0.729 ns of lead and kept 799 delay cells on the SRAM inputs.
+     - hold at every corner after the top's clock tree; the SRAM lead in
+       ``check-clock-tree``
    * - DR-13
      - Registering ``scan_en``, ``test_mode`` and ``rst_n`` at the tile's
        boundary puts chain data onto the scan controls during shift.

@@ -9,8 +9,8 @@ across the whole block. Inside, it holds four instances of the hardened
 partition ``pair_tile`` and twelve SRAMs of the kit. TopMetal2 is left to the
 chip.
 
-Figures come from the build of run P14 (commit f80206d), on which sign-off
-passed in runs P14R and P14V. The floorplan is being changed after that run, so sizes and
+Figures come from the build of run P18C (commit 8257a3b), the routed ECO of
+clean run P18 judged again, and its sign-off runs. Sizes and
 positions stand only in the generated tables. Those tables are written into
 this document by ``scripts/integration_tables.py`` (``make
 integration-tables HANDOFF_RUN=...``) from the hand-off views and reports of
@@ -52,9 +52,9 @@ same way from its ``7_final`` database. The folder is emptied first.
 
 The Liberty views are the abstract stage's. It runs ``write_timing_model``
 in one session a corner, with the test controls free of case analysis and
-without derates, so that the chip applies its own. In run P14 that stage read
-the nominal extraction (``7_eco.spef``) at every corner, not the corner's own
-extraction, and the tile's views were written the same way.
+without derates, so that the chip applies its own. Each corner's view is
+written from that corner's extraction: the slow view from maximum RC, the
+fast view from minimum RC and typical from nominal, at both levels.
 
 The SPEF files are the routed ECO's extraction. The writer puts the date of
 the run into the header and has no option to leave it out, so the hand-off
@@ -67,7 +67,7 @@ read. The chip does not have those procedures, so ``scripts/handoff_sdc.tcl`` wr
 each mode's constraints again with that arrival as a number, which holds for
 one corner only. ``make handoff`` then reads every written SDC with the
 hand-off SPEF alone and requires the setup and hold slack at every port to
-equal that of the committed SDC within 0.5 ps. On the build of run P14 this
+equal that of the committed SDC within 0.5 ps. On the build of run P18C this
 passed for all 152 ports of the tile and all 119 ports of the top, in both
 modes at all three corners. The LEF is held to the netlist's ports, its
 supply pins to TopMetal1 alone, and TopVia2 and TopMetal2 must be empty.
@@ -81,7 +81,7 @@ symmetry. The block was built and checked in R0, with the input stream on the
 north edge.
 
 .. begin generated outline
-.. written by scripts/integration_tables.py from the hand-off LEFs of the build of run P14 (commit f80206d); edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off LEFs of the build of run P18C (commit 8257a3b); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +93,12 @@ north edge.
      - Symmetry
    * - ``pi0_veto``
      - BLOCK
-     - 4233.60 x 1058.40
+     - 4238.40 x 1062.18
      - 0, 0
      - none
    * - ``pair_tile``
      - BLOCK
-     - 1179.84 x 480.06
+     - 1109.76 x 510.30
      - 0, 0
      - none
 
@@ -108,7 +108,7 @@ The tiles and the SRAMs stand inside the block as given below, each at the
 lower left corner of its placed outline.
 
 .. begin generated instances
-.. written by scripts/integration_tables.py from the top's 7_eco.def of the build of run P14 (commit f80206d); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's 7_eco.def of the build of run P18C (commit 8257a3b); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -120,84 +120,84 @@ lower left corner of its placed outline.
      - Size (um)
    * - ``u_feeder.u_gain0.u_macro``
      - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
-     - 1830.24, 926.10
+     - 1832.16, 929.88
      - R0
      - 236.80 x 118.78
    * - ``u_feeder.u_gain1.u_macro``
      - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
-     - 2167.20, 926.10
+     - 2169.60, 929.88
      - R0
      - 236.80 x 118.78
    * - ``u_feeder.u_phi.u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - 2444.16, 926.10
+     - 2426.40, 929.88
      - R0
      - 416.64 x 118.78
    * - ``u_feeder.u_theta.u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - 1373.28, 926.10
+     - 1395.36, 929.88
      - R0
      - 416.64 x 118.78
    * - ``u_lists.u_list0_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 1230.24, 423.36
+     - 1155.84, 362.88
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list0_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 1230.24, 635.04
+     - 1155.84, 574.56
      - R0
      - 596.48 x 118.78
    * - ``u_lists.u_list1_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 1230.24, 11.34
+     - 1155.84, 11.34
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list1_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 1230.24, 223.02
+     - 1155.84, 223.02
      - R0
      - 596.48 x 118.78
    * - ``u_lists.u_list2_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2407.20, 11.34
+     - 2485.92, 11.34
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list2_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2407.20, 223.02
+     - 2485.92, 223.02
      - R0
      - 596.48 x 118.78
    * - ``u_lists.u_list3_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2407.20, 423.36
+     - 2485.92, 362.88
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list3_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2407.20, 635.04
+     - 2485.92, 574.56
      - R0
      - 596.48 x 118.78
    * - ``u_tile0``
      - ``pair_tile``
      - 10.08, 540.54
      - R0
-     - 1179.84 x 480.06
+     - 1109.76 x 510.30
    * - ``u_tile1``
      - ``pair_tile``
-     - 10.08, 37.80
+     - 10.08, 11.34
      - R0
-     - 1179.84 x 480.06
+     - 1109.76 x 510.30
    * - ``u_tile2``
      - ``pair_tile``
-     - 3043.68, 37.80
+     - 3118.56, 11.34
      - MY
-     - 1179.84 x 480.06
+     - 1109.76 x 510.30
    * - ``u_tile3``
      - ``pair_tile``
-     - 3043.68, 540.54
+     - 3118.56, 540.54
      - MY
-     - 1179.84 x 480.06
+     - 1109.76 x 510.30
 
 .. end generated instances
 
@@ -209,7 +209,7 @@ Signal pins lie on the block's edges, on the layers given below. Positions
 are the centres of the pin shapes in the block's coordinates.
 
 .. begin generated pins
-.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P14 (commit f80206d); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P18C (commit 8257a3b); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -226,71 +226,71 @@ are the centres of the pin shapes in the block's coordinates.
      - ``scan_in[0]`` to ``scan_in[11]``
      - input
      - Metal4
-     - 2076.00 to 2091.84
+     - 2078.40 to 2094.24
      - 1.44
-     - 1057.90
+     - 1061.68
      - 0.20 x 1.00
    * - north
      - ``test_mode``
      - input
      - Metal4
-     - 2093.28
+     - 2095.68
      - 
-     - 1057.90
+     - 1061.68
      - 0.20 x 1.00
    * - north
      - ``scan_en``
      - input
      - Metal4
-     - 2094.72
+     - 2097.12
      - 
-     - 1057.90
+     - 1061.68
      - 0.20 x 1.00
    * - north
      - ``clk``
      - input
      - Metal4
-     - 2096.16
+     - 2098.56
      - 
-     - 1057.90
+     - 1061.68
      - 0.20 x 1.00
    * - north
      - ``rst_n``
      - input
      - Metal4
-     - 2097.60
+     - 2100.00
      - 
-     - 1057.90
+     - 1061.68
      - 0.20 x 1.00
    * - north
      - ``in_valid``
      - input
      - Metal4
-     - 2099.04
+     - 2101.44
      - 
-     - 1057.90
+     - 1061.68
      - 0.20 x 1.00
    * - north
      - ``in_ready``
      - output
      - Metal4
-     - 2100.48
+     - 2102.88
      - 
-     - 1057.90
+     - 1061.68
      - 0.20 x 1.00
    * - north
      - ``in_data[0]`` to ``in_data[39]``
      - input
      - Metal4
-     - 2101.92 to 2158.08
+     - 2104.32 to 2160.48
      - 1.44
-     - 1057.90
+     - 1061.68
      - 0.20 x 1.00
    * - south
      - ``out_valid``
      - output
      - Metal4
-     - 2073.12
+     - 2075.52
      - 
      - 0.50
      - 0.20 x 1.00
@@ -298,7 +298,7 @@ are the centres of the pin shapes in the block's coordinates.
      - ``out_ready``
      - input
      - Metal4
-     - 2074.56
+     - 2076.96
      - 
      - 0.50
      - 0.20 x 1.00
@@ -306,7 +306,7 @@ are the centres of the pin shapes in the block's coordinates.
      - ``out_data[0]`` to ``out_data[47]``
      - output
      - Metal4
-     - 2076.00 to 2143.68
+     - 2078.40 to 2146.08
      - 1.44
      - 0.50
      - 0.20 x 1.00
@@ -314,7 +314,7 @@ are the centres of the pin shapes in the block's coordinates.
      - ``scan_out[0]`` to ``scan_out[11]``
      - output
      - Metal4
-     - 2145.12 to 2160.96
+     - 2147.52 to 2163.36
      - 1.44
      - 0.50
      - 0.20 x 1.00
@@ -333,7 +333,7 @@ of the tiles and the Metal5 straps over the SRAMs. The short pieces in the
 table feed the Metal1 rails beside the SRAMs through via stacks.
 
 .. begin generated supplies
-.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P14 (commit f80206d); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P18C (commit 8257a3b); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -354,23 +354,23 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - 4.00
      - 69.12 to 4162.56
      - 78.72
-     - 11.12 to 1047.28
+     - 11.12 to 1051.47
      - every place of the pitch filled
    * - ``VDD``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 1202.12
+     - 1146.36
      - 
-     - 29.61 to 136.71
+     - 11.12 to 136.71
      - 
    * - ``VDD``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 1202.12
+     - 1146.36
      - 
      - 218.61 to 348.39
      - 
@@ -379,34 +379,52 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - upright, short
      - 1
      - 4.00
-     - 1202.12
+     - 1146.36
      - 
-     - 415.17 to 522.27
-     - 
-   * - ``VDD``
-     - TopMetal1
-     - upright, short
-     - 1
-     - 4.00
-     - 1202.12
-     - 
-     - 626.85 to 756.63
+     - 354.69 to 484.47
      - 
    * - ``VDD``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 3009.40
+     - 1146.36
      - 
-     - 29.61 to 136.71
+     - 566.37 to 696.15
      - 
    * - ``VDD``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 3009.40
+     - 1818.76
+     - 
+     - 921.69 to 1051.47
+     - 
+   * - ``VDD``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 2412.44
+     - 
+     - 921.69 to 1051.47
+     - 
+   * - ``VDD``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 3091.40
+     - 
+     - 11.12 to 136.71
+     - 
+   * - ``VDD``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 3091.40
      - 
      - 218.61 to 348.39
      - 
@@ -415,18 +433,18 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - upright, short
      - 1
      - 4.00
-     - 3009.40
+     - 3091.40
      - 
-     - 415.17 to 522.27
+     - 354.69 to 484.47
      - 
    * - ``VDD``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 3009.40
+     - 3091.40
      - 
-     - 626.85 to 756.63
+     - 566.37 to 696.15
      - 
    * - ``VSS``
      - TopMetal1
@@ -435,25 +453,25 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - 4.00
      - 29.76 to 4201.92
      - 78.72
-     - 10.71 to 1047.69
+     - 10.71 to 1051.06
      - every place of the pitch filled
    * - ``VSS``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 1808.92
+     - 1825.32
      - 
-     - 917.91 to 1047.69
+     - 922.10 to 1051.06
      - 
    * - ``VSS``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 2415.72
+     - 2419.00
      - 
-     - 917.91 to 1047.69
+     - 922.10 to 1051.06
      - 
 
 .. end generated supplies
@@ -463,9 +481,9 @@ these pins, joined to them by TopVia2 at each crossing. In OpenROAD this is a
 macro grid for ``pi0_veto`` with ``add_pdn_connect`` between TopMetal1 and
 TopMetal2 and no stripes of its own. Every full-height strap must be crossed
 at least once. The short pieces should be crossed too, because the drop below
-assumed every pin shape fed. In run P14, sign-off fed the grid at the
+assumed every pin shape fed. In run P18R, sign-off fed the grid at the
 TopMetal1 pin shapes with ideal supplies and found a static drop of 0.114% on
-``VDD`` and 0.110% on ``VSS`` at 115.8 mW, against the specification's 2.0%.
+``VDD`` and 0.104% on ``VSS`` at 116.2 mW, against the specification's 2.0%.
 The chip's grid adds its own drop to these figures.
 
 
@@ -476,7 +494,7 @@ The obstructions cover Metal1 to TopMetal1 over the outline, except two
 columns at the east and west edges that are free on every layer.
 
 .. begin generated obstructions
-.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P14 (commit f80206d); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P18C (commit 8257a3b); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -486,22 +504,22 @@ columns at the east and west edges that are free on every layer.
      - Upper right (um)
    * - Metal1
      - 10.08, 0.00
-     - 4223.52, 1058.40
+     - 4228.32, 1062.18
    * - Metal2
      - 10.08, 0.00
-     - 4223.52, 1058.40
+     - 4228.32, 1062.18
    * - Metal3
      - 10.08, 0.00
-     - 4223.52, 1058.40
+     - 4228.32, 1062.18
    * - Metal4
      - 10.08, 0.00
-     - 4223.52, 1058.40
+     - 4228.32, 1062.18
    * - Metal5
      - 10.08, 0.00
-     - 4223.52, 1058.40
+     - 4228.32, 1062.18
    * - TopMetal1
      - 10.08, 0.00
-     - 4223.52, 1058.40
+     - 4228.32, 1062.18
 
 TopMetal2 carries no obstruction and no pin.
 
@@ -518,7 +536,7 @@ TopMetal2
 =========
 
 The block draws no shape on TopMetal2 or TopVia2 (``check-topmetal2`` on the
-GDS of run P14, tile and top). TopMetal2 over the whole outline is left to the
+GDS of run P18C, tile and top). TopMetal2 over the whole outline is left to the
 chip's grid and routing.
 
 
@@ -532,10 +550,10 @@ arrival of the rising edge at the block's clock pins after the edge at
 mean is the SDC procedures' mean over the block's own flops, and the reference
 register is the flop nearest that mean at every corner, whose late and early
 arrivals the port budgets count from. The last column gives the clock-tree
-arcs of the Liberty view, which was written at nominal RC.
+arcs of the Liberty view, written from that corner's extraction.
 
 .. begin generated clock
-.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of the build of run P14 (commit f80206d); edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of the build of run P18C (commit 8257a3b); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -550,35 +568,35 @@ arcs of the Liberty view, which was written at nominal RC.
      - Liberty view, min / max tree (ns)
    * - slow_1p08V_125C
      - max
-     - 2.606
-     - 2.762 / 2.449
-     - 2.235 to 3.078 (4642)
-     - 1.795 to 2.238 (12)
-     - 0.963 to 1.315 (4)
-     - 1.843 / 2.856
+     - 2.902
+     - 3.080 / 2.725
+     - 2.505 to 3.181 (4642)
+     - 2.083 to 2.530 (12)
+     - 1.035 to 1.648 (4)
+     - 1.089 / 3.029
    * - typ_1p20V_25C
      - nominal
-     - 1.652
-     - 1.756 / 1.549
-     - 1.410 to 1.971 (4642)
-     - 1.131 to 1.427 (12)
-     - 0.649 to 0.873 (4)
-     - 1.190 / 1.877
+     - 1.841
+     - 1.964 / 1.719
+     - 1.586 to 2.028 (4642)
+     - 1.313 to 1.621 (12)
+     - 0.676 to 1.073 (4)
+     - 0.712 / 1.932
    * - fast_1p32V_m40C
      - min
-     - 1.132
-     - 1.206 / 1.057
-     - 0.964 to 1.364 (4642)
-     - 0.769 to 0.986 (12)
-     - 0.468 to 0.627 (4)
-     - 0.830 / 1.335
+     - 1.266
+     - 1.352 / 1.181
+     - 1.085 to 1.401 (4642)
+     - 0.898 to 1.126 (12)
+     - 0.474 to 0.759 (4)
+     - 0.499 / 1.335
 
-The reference register of the ``func`` budgets is ``u_lists.u_list0_1.data_pin[24]$_DFF_P_/CLK`` at the slow corner.
+The reference register of the ``func`` budgets is ``u_collector.g_queue[2].entry[29]$_DFF_P_/CLK`` at the slow corner.
 
 .. end generated clock
 
-Sign-off in run P14 measured a mean arrival of 2.607 ns at slow, 1.654 ns
-at typical and 1.133 ns at fast on its own extraction. The constraints assume
+Sign-off in run P18R measured a mean arrival of 2.903 ns at slow, 1.843 ns
+at typical and 1.268 ns at fast on its own extraction. The constraints assume
 a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and a
 ``sg13g2_buf_4`` driving ``clk``.
 
@@ -711,7 +729,7 @@ to 11 through the top's own flops. Every ``scan_in`` pin is on the north edge
 and every ``scan_out`` pin on the south edge.
 
 .. begin generated scan
-.. written by scripts/integration_tables.py from the scan-chain reports of both levels of the build of run P14 (commit f80206d); edit the script, not the table
+.. written by scripts/integration_tables.py from the scan-chain reports of both levels of the build of run P18C (commit 8257a3b); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -787,7 +805,7 @@ and every ``scan_out`` pin on the south edge.
 In ``shift`` both ``test_mode`` and ``scan_en`` are held at 1 and ``clk`` is
 the shift clock at 40 ns. ``test_mode`` opens every clock gate through its
 test enable and hands ``rst_n`` to every register. In operation both are held
-at 0. The shift simulation of run P14 (``check-top-scan``) shifted all twelve
+at 0. The shift simulation of run P18C (``check-top-scan``) shifted all twelve
 chains through the final netlists.
 
 
@@ -800,7 +818,7 @@ reaches a pin of the block. The table gives the ties as they stand in the
 hand-off netlist.
 
 .. begin generated ties
-.. written by scripts/integration_tables.py from the top's hand-off netlist of the build of run P14 (commit f80206d); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off netlist of the build of run P18C (commit 8257a3b); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -860,7 +878,7 @@ clock gates. All four tile instances use one tile view, so one figure covers
 all four.
 
 .. begin generated register_file
-.. written by scripts/integration_tables.py from the tile's register-file report of the build of run P14 (commit f80206d); edit the script, not the table
+.. written by scripts/integration_tables.py from the tile's register-file report of the build of run P18C (commit 8257a3b); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -870,15 +888,15 @@ all four.
      - Parasitics
      - Verdict
    * - slow_1p08V_125C
-     - 2.176
+     - 2.438
      - ``7_final.slow.spef``
      - PASS
    * - typ_1p20V_25C
-     - 4.151
+     - 4.303
      - ``7_final.spef``
      - PASS
    * - fast_1p32V_m40C
-     - 5.288
+     - 5.369
      - ``7_final.fast.spef``
      - PASS
 
@@ -890,10 +908,10 @@ Register-file flops behind clock gates: 624 of 624 (100.0%, PASS).
 Power
 =====
 
-Sign-off in run P14 gave 115.8 mW at the typical corner. The activity came
+Sign-off in run P18R gave 116.2 mW at the typical corner. The activity came
 from the bench's ``workload`` run (``+test=workload +seed=1``, 30.6 us) on the
 final netlist at 7.5 ns, simulated without cell delays, so glitch power is
-left out. Each tile counted with the 14.24 mW of its own sign-off.
+left out. Each tile counted with the 13.96 mW of its own sign-off (P18C).
 
 .. list-table::
    :header-rows: 1
@@ -926,7 +944,7 @@ Not checked at this level
 * The antenna rule at the inputs of ``pair_tile``, because the tile's LEF has
   no ``ANTENNAGATEAREA``. Every such input has a diode beside it.
 * DRC and LVS inside the tiles and the SRAMs, which sign-off at this level
-  treats as black boxes. The tile passed its own DRC and LVS in run P14, and
+  treats as black boxes. The tile passed its own DRC and LVS in run P18C, and
   the SRAMs are the kit's.
 
 
@@ -950,12 +968,9 @@ Known weaknesses
        and 198 after 256
    * - DR-12 SRAM clock tap (open)
      - the slow corner
-     - the SRAM clock pins are 0.505 to 0.722 ns ahead of the median
-       register arrival in run P14, against the planned 0.8 ns, so the SRAM
-       inputs rely on hold buffers
-   * - Liberty views at nominal RC
-     - timing the block by its Liberty view at slow or fast
-     - the view's arcs lack the max and min RC of sign-off's corners
+     - the SRAM clock pins are 0.546 to 0.729 ns ahead of the top's median
+       register arrival in run P18C, against the planned 0.8 ns, so 799
+       delay cells on the SRAM inputs hold them
    * - hand-off SDC per corner
      - reading one file at another corner
      - the budgets count from the wrong arrival, by up to the difference of

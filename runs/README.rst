@@ -462,6 +462,50 @@ standard-cell area of the level without macros and fill.
      - 0 (sign-off DRC)
      - 264,325 (49.7%)
      - about 40 min
+   * - P18
+     - both
+     - 106dc81, ``make signoff`` from a fresh clone
+     - tile signed off (PASS, 28 checks); top through its routed ECO, GDS and views; stopped at the top's routed utilization (53.5%)
+     - tile +0.889 signoff; top -1.118 final, -1.001 routed ECO
+     - top -16.4 final
+     - tile +0.084 signoff; top +0.066 final (fast)
+     - 0 (route stage)
+     - 0 (router)
+     - tile 264,325; top 618,322 (53.5%)
+     - tile route 891 s; top route 1,588 s, final 1,908 s, routed ECO 365 s
+   * - P18B
+     - both
+     - 4d60ee3 and f635cff, ``make signoff`` again in P18's build
+     - stopped in the top's final stage, which the changed sizing procedures had made stale; the buffering moved into the routed ECO's own script
+     -
+     -
+     -
+     -
+     -
+     -
+     - about 15 min
+   * - P18C
+     - both
+     - 8257a3b, ``make signoff`` again in P18's build; only the routed ECO and what follows it rebuilt
+     - tile signoff PASS (28 checks); top routed ECO, GDS, views, signoff OPEN on the record alone (29 checks), every own check
+     - top +0.069 routed ECO; +0.217 signoff
+     - 0
+     - top +0.067 routed ECO, +0.093 signoff (fast)
+     - 0 (route stage)
+     - 0 (router and sign-off DRC)
+     - top 618,416 (53.5%)
+     - routed ECO 365 s; sign-off with 8 jobs
+   * - P18R
+     - ``pi0_veto``
+     - 8257a3b, P18C's build, ``signoff run --record`` in the project's folder
+     - signoff (PASS, 30 checks; record written)
+     - +0.217 signoff
+     - 0
+     - +0.093 signoff
+     - 0
+     - 0 (sign-off DRC)
+     - 618,420 (sign-off)
+     - about 25 min (6 jobs, beside P18C)
    * - B1
      - bench
      - cae67b6, then 06ebb72
@@ -475,9 +519,10 @@ standard-cell area of the level without macros and fill.
      - seconds
 
 Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
+``top_outline_52.rst``, ``clock_tree.rst``,
 ``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst`` and
-``top_eco.rst``. The pictures are ``pair_tile_route.png`` (T4, routed) and
-``pi0_veto_route.png`` (P14, routed), both written by the flow's GDS step,
+``top_eco.rst``. The pictures are ``pair_tile_route.png`` and ``pi0_veto_route.png`` (both
+from P18C's build, routed), written by the flow's GDS step,
 ``pi0_veto_p8_route_stage.png`` (P8's routed route-stage database, before
 its ECO stage, written by ``scripts/stage_picture.py`` from a DEF of
 ``6_route.odb``),

@@ -147,3 +147,69 @@ gives the slack and sign-off judges it, and the floorplan check's
 scan-enable trace now passes the delay cells that hold repair put on
 ``scan_en`` (``u_feeder.stage_raw[0]`` and two more in F1). F1 routed the new
 outline at 52.6% of its free rows, within the target's point.
+
+
+Runs P18 and P18C
+=================
+
+P18 is ``make signoff`` from a fresh clone of 106dc81, the committed tile
+(core 1089.60 um) and the hold margin of 0.10 ns. The tile signed off (28
+checks, record compared). The top's final stage read -1.118 ns at slow:
+
+.. code-block:: text
+
+   Startpoint: u_collector.arrived[96]$_DFF_P_
+   Endpoint: u_collector.g_queue[9].entry[36]$_DFF_P_
+     4    0.293    0.093    0.072    3.904 v _25529_/Y (sg13g2_inv_16)
+     1    0.287    4.220    3.451    7.356 ^ _25705_/Y (sg13g2_o21ai_1)
+     1    0.122    1.322    2.080    9.436 v _25709_/Y (sg13g2_nand2_2)
+                                    -1.118   slack (VIOLATED)
+
+``sg13g2_o21ai_1`` has no larger drive and ``sg13g2_nand2_2`` is the largest
+NAND2, so the routed ECO's sizing could not reach them and the stage ended
+at -1.001 ns. The routed ECO now puts a buffer at the pin of a driver at its
+largest drive whose output slew on a path under the target is over 1 ns.
+On P18's final database it buffered four such drivers, and its load pass
+buffered two drivers over their load limit, the first time that branch ran
+on a routed database:
+
+.. code-block:: text
+
+   eco_sizing: _25797_/Y (sg13g2_o21ai_1) at 3.824 ns of slew buffered as routed_eco_setup_1
+   eco_sizing: _25705_/Y (sg13g2_o21ai_1) at 4.220 ns of slew buffered as routed_eco_setup_3
+   routed_eco: after sizing on the extraction, setup -0.086 ns, hold 0.066 ns
+   routed_eco: 45 nets on changed or moved cells, 39 routed nets cleared
+   routed_eco: 0 routing violations after 0 antenna rounds
+
+P18C is ``make signoff`` again in P18's build at 8257a3b, which rebuilt
+only the routed ECO and what follows it. The routed ECO ended at +0.069 ns
+setup and +0.067 ns hold (fast) in the flow, and sign-off read +0.217 ns and
++0.093 ns. The top's cells grew to 618,416 um2, 53.5% of the free rows,
+against F1's 607,483 um2: the hold margin of 0.10 ns left 1,727 hold cells
+(F1: 1,152), 799 of them on SRAM inputs (13,047 um2). The utilization is
+pending, and the next outline takes P18's growth of 1.236.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P14
+     - P18C
+   * - Die (um), area (um2)
+     - 4233.60 x 1058.40, 4,480,819
+     - 4238.40 x 1062.18, 4,501,944
+   * - Routed top cells (um2)
+     - 601,221
+     - 618,416
+   * - Utilization of the free rows
+     - about 76%
+     - 53.5%
+   * - Setup / hold, sign-off (ns)
+     - +0.179 / +0.065
+     - +0.217 / +0.093
+   * - Power at typical (mW)
+     - 115.8
+     - 116.2
+   * - Hold cells, on SRAM inputs
+     - 1,336, 612
+     - 1,727, 799
