@@ -547,6 +547,12 @@ cell changed:
    the extracted parasitics, which a resized cell keeps; keep the trial that
    gains most at the endpoint (at least 2 ps) without a worse total negative
    slack or a hold slack below the hold margin
+#. give a ``sg13g2_buf_8`` at its pin to each driver on a path still under the
+   target that is at its largest drive and whose output slew is over 1 ns; on
+   run P18 two ``sg13g2_o21ai_1`` on collector queue nets, at 3.8 and 4.2 ns
+   of slew, held the final stage at -1.118 ns, and the stage ended at
+   +0.069 ns with them buffered. Such a buffer, like a load buffer, is judged
+   after the route.
 #. make room in each grown cell's row by moving the neighbours on one side
    along the row as far as the nearest gap, never past a fixed cell, a
    blockage or the row's end; a trial on run P12's final database without
