@@ -521,16 +521,17 @@ check-clock-tree-slow check-clock-tree-typ check-clock-tree-fast: check-clock-tr
 	    test $$(grep -cE "^insertion_ns_$${mode}_$*_[a-z_0-9]+ [0-9.]+ [0-9.]+ [0-9.]+$$" $$log) -ge 3; \
 	done
 
-# a copy of the top's parasitics with 0.6 pF more on u_tile3's clock pin must fail that tile's balance alone
+# a copy of the top's parasitics with 4 pF more on u_tile0's clock pin must fail that tile's balance alone; 0.6 pF on
+# u_tile3 failed it in P14's build, but P18's u_tile3 lay 0.675 ns ahead and stayed within the limit
 check-clock-tree-fault:
 	$(MAKE) LEVEL=pair_tile final
 	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
 	mkdir -p build/faults
 	FAULT_NETLIST=$(TOP)/$(TOP_LAST).v FAULT_SOURCE=$(TOP)/$(TOP_LAST).slow.spef FAULT_TARGET=build/faults/clock_tree_tile.slow.spef \
-	    FAULT_TILE=u_tile3 FAULT_CAP=0.6 python3 tests/cases/flow_load_tile_clock.py
+	    FAULT_TILE=u_tile0 FAULT_CAP=4.0 python3 tests/cases/flow_load_tile_clock.py
 	if FLAT_MODE=func FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TOP_PARASITICS=build/faults/clock_tree_tile.slow.spef $(FLAT_STA) \
 	    scripts/clock_tree.tcl > build/faults/clock_tree.txt 2>&1; then echo "clock_tree passed a late tile clock"; exit 1; fi
-	grep -q "^FAIL balance u_tile3:" build/faults/clock_tree.txt
+	grep -q "^FAIL balance u_tile0:" build/faults/clock_tree.txt
 	test $$(grep -c "^FAIL" build/faults/clock_tree.txt) -eq 1
 	test $$(grep -c "^PASS" build/faults/clock_tree.txt) -ge 6
 	echo "clock_tree failed the late tile clock as it should"

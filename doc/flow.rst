@@ -775,7 +775,7 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
        registers, to the SRAM clock pins and to each tile's registers, held
        to the limits of the specification (section Clocks, reset and test,
        Clock tree). Figures go to ``clock_tree.txt``.
-     - ``check-clock-tree-fault``: 0.6 pF added to a tile's clock input in a
+     - ``check-clock-tree-fault``: 4 pF added to ``u_tile0``'s clock input in a
        copy of the top's SPEF must fail that tile's lead on the top.
 
 At the top, the final database, netlist and SPEF that these checks read are
