@@ -506,6 +506,28 @@ standard-cell area of the level without macros and fill.
      - 0 (sign-off DRC)
      - 618,420 (sign-off)
      - about 25 min (6 jobs, beside P18C)
+   * - P18V
+     - ``pi0_veto``
+     - 8257a3b, P18C's build, ``signoff run`` in the project's folder
+     - signoff (PASS, 31 checks, record and lock compared)
+     - +0.217 signoff
+     - 0
+     - +0.093 signoff
+     - 0
+     - 0 (sign-off DRC)
+     - 618,420 (sign-off)
+     - about 25 min (6 jobs, beside P18C)
+   * - T18V
+     - ``pair_tile``
+     - 8257a3b, P18C's tile build, ``signoff run`` in the project's folder
+     - signoff (PASS, 29 checks, record and lock compared)
+     - +0.889 signoff
+     - 0
+     - +0.084 signoff
+     - 0
+     - 0 (sign-off DRC)
+     - 264,325 (sign-off)
+     - about 8 min (3 jobs)
    * - B1
      - bench
      - cae67b6, then 06ebb72

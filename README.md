@@ -9,145 +9,141 @@ partition `pair_tile` do the pairing, and the top level holds the feeder, the
 crossbar, the list buffer of eight SRAMs, four table SRAMs, the sequencer and
 the collector.
 
-![routed pair_tile](runs/pair_tile_route.png)
+<img src="runs/pair_tile_route.png" alt="routed pair_tile" width="300">
+<img src="runs/pi0_veto_route.png" alt="routed pi0_veto" width="600">
 
-The routed and signed-off `pair_tile` above (run T4, rebuilt as T5 to T8)
-is 1179.8 x 480.1 um. The top, 4233.6 x 1058.4 um with the tiles at both
-ends of the SRAM spine, is shown below routed, from the GDS of run P14.
-
-![routed pi0_veto](runs/pi0_veto_route.png)
+The routed `pair_tile` (1109.76 x 510.30 um) and the routed top (4238.40 x
+1062.18 um, the tiles filling the two end columns of the SRAM spine), both
+from the GDS of run P18C.
 
 ## Status
 
-Figures come from the commits and runs named in the table; runs are
-described in [runs/README.rst](runs/README.rst), and the top's latest runs in
-[runs/top_eco.rst](runs/top_eco.rst). The RTL is frozen at commit 6671655
-(see the specification, section RTL freeze). `pair_tile` is signed off:
-`SIGNOFF PASS` in runs T4 to T6 and again in T8 and P11 to P14, the same
-views each time, and in T14V (`signoff` on P14's tile build in the project's
-own folder, lock compared): 28 checks passed, record included. The top is signed off at commit f80206d: `signoff run
-signoff/pi0_veto.toml --record` on the build of run P14 ended `SIGNOFF PASS`
-with 30 checks passed (run P14R, in the project's own folder, where the lock
-check compares the locked limits), and wrote the top's figures to
-[runs/signoff.csv](runs/signoff.csv). The same run without `--record` (P14V)
-then ended `SIGNOFF PASS pi0_veto` with 31 checks passed, the record among
-them; frozen, rebuilt and faults are not applicable.
+The figures below come from commit 8257a3b: run P18 (`make signoff` from a
+fresh clone of 106dc81) built both levels, and run P18C (`make signoff` again
+in P18's build at 8257a3b) rebuilt the top's routed ECO and everything after
+it and judged both levels; the runs named in the table judged them too.
+Later commits change records, documents and one fault case only. Runs are described in
+[runs/README.rst](runs/README.rst) and the outline's rework in
+[runs/top_outline_52.rst](runs/top_outline_52.rst). The RTL is frozen at
+commit 6671655 (the specification, section RTL freeze).
 
-Run P14 is `make signoff` from a fresh clone of f80206d, the flow with the
-top's routed ECO stage (`7_eco`). It rebuilt both levels from nothing, ran
-`signoff` on each (tile `SIGNOFF PASS`; top `SIGNOFF OPEN` with 29 checks
-passed and only the record open, since the record had not yet been written)
-and every own check, and its log ends with no make error. Its top timing is setup
-+0.179 ns and hold +0.065 ns in `signoff`, and +0.105 ns and +0.056 ns in the
-flow's own report of the routed ECO. Its final stage is byte for byte that of
-run P12, and run P13, `make signoff` from a fresh clone of e522e85 (P12's
-flow), reproduced P12 byte for byte (GDS, LEF, Liberty, netlists) with the
-same verdicts and figures; P11C had done the same for P11. The routed ECO's
-trial R2 on P12's final database gave the same DEF and netlist as P14.
+Both levels are signed off on the new outlines. Run P18 is `make signoff` from
+a fresh clone of 106dc81. Its top missed setup after the routed ECO (-1.001
+ns), and the run stopped at the top's routed utilization check, which missed
+its window. Run
+P18C is `make signoff` again in P18's build after the routed ECO learned to
+buffer drivers at their largest drive (8257a3b): make rebuilt only the routed
+ECO and what follows it. In P18C the tile ends `SIGNOFF PASS` (28 checks,
+record compared) and the top `SIGNOFF OPEN` with 29 checks passed and only its
+record open, since the record still held P14's figures. `signoff run --record`
+on that build in the project's own folder (P18R) then ended `SIGNOFF PASS
+pi0_veto` with 30 checks and wrote the top's figures to
+[runs/signoff.csv](runs/signoff.csv). The same sign-off without `--record`
+(P18V) then ended `SIGNOFF PASS pi0_veto` with 31 checks passed, the record
+and the lock compared, and the tile's (T18V) `SIGNOFF PASS pair_tile` with 29.
+In P18C the clock-tree check's fault case stopped the run at its end: its
+damage left the tile within its limit on this tree, and the damage was
+strengthened and run again in the same build (311d66a), failing as it should.
+The one target that is missed is the top's utilization, 53.5% against 52%
+within a point (pending, below). The release bars (`signoff run --release`)
+pass at the tile (its build in run P17's clone, 28 checks) and were not run at
+the top, where open items remain.
 
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Window period | at most 72 cycles | 72 | bench `workload`, `one_sector`, `stalls`, commit 08774d6 |
-| Window latency | at most 160 cycles | 150 (`workload`); 216 after a 130-cluster one-sector window, exempt as the interface states (design review CR-2, open) | bench, commit 08774d6 |
-| Coverage | lines and branches at least 90% | lines 100%, branches 99.2% | `signoff --only coverage`, commit 08774d6 |
-| Tile setup, slow corner | WNS >= 0 | +0.675 ns (signoff, max RC) | runs T4 to T6, T8 |
-| Tile hold, both corners | >= 0 | +0.084 ns (signoff) | runs T4 to T6, T8 |
-| Register-file read slack (tile) | >= 0 | +2.176 ns at max RC (+2.339 ns at nominal RC, T4 and T8) | tile check in runs P11 to P14 |
-| Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | tile synthesis, c222a9f; T8 and P11 checks |
-| Tile utilization | 50% | 50.1% after routing | runs T4, T8 (signoff) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the lock (T14V); 27 in clean clones, where the lock is not applicable | runs T14V, T6, T8, P11 to P14, [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) (T14V) |
-| Top setup, slow corner | WNS >= 0 | P14: +0.179 ns (signoff, max RC), TNS 0; the flow's report of the routed ECO +0.105 ns. Before the routed ECO (P12, P13): -0.012 ns on 1 endpoint | runs P14, P14R (f80206d); P12, P13 |
-| Top hold, both corners | >= 0 | P14: +0.065 ns at fast (signoff, func and shift); recovery and removal pass | runs P14, P14R |
-| Top slew, load and fanout | Liberty and SDC limits | P14: pass at every corner (P12 and P13: 10 pins over their load limit) | runs P14, P14R (signoff) |
-| Top clock-pin slew | 150 ps at typical | 60 ps | run P14 (signoff) |
-| Top DRC, LVS, routing, antennas | clean | pass (DRC without the density rules, tiles and SRAMs as black boxes) | runs P14, P14R (signoff) |
-| Top function after layout | gatesim, equivalence, RTL check | pass | runs P14, P14R (signoff) |
-| Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.8 mW; top 0.114%, tile 0.072% | runs P14, T8 (signoff) |
-| Current density, each supply net | DC limits of the technology LEF | top worst 0.350 of the limit (VSS Metal1), tile 0.166 (VDD Metal1) | runs P14 and T8, `check-current-density` |
-| Scan shift, every chain | all chains shift | tile 2 of 2 chains (689 and 690 bits); top 12 of 12 chains through the four tiles; each check fails a cut chain | runs P11 to P14 (`check-tile-scan`, `check-top-scan`) |
-| Four-state reset | no control output unknown after reset | pass: `in_ready`, `out_valid` and the four tiles' `flag_valid` known on 400 edges after reset; tile `flag_valid` on 200 | runs P11 to P14 (`check-reset-four-state`) |
-| TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | runs P11 to P14 (`check-topmetal2`) |
-| Clock-tree fanout | Liberty's 8, on clocks too | pass, tile and top (`signoff` electrical: fanout items pass) | runs T8, P14 (signoff) |
-| Flat timing across the hierarchy | reported, no limit | P14: setup +0.155 ns slow (into tiles +1.868, out of tiles +1.583), hold +0.056 ns fast (into tiles +0.223, out of them +0.259); the top's own report of the routed ECO +0.105 / +0.056 ns, `signoff` +0.179 / +0.065 ns. P12: -0.114 / +0.056 flat, the same as its final report | runs P14, P12 (`check-flat-timing`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, record included (frozen, rebuilt and faults not applicable) | run P14V, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt); P14R (PASS, 30, writing the record); P14 (OPEN on the record alone, before it was written) |
-| Top utilization | 52% | 51.7% at the floorplan (synthesized cells over the core less tiles and halos); the floorplan check counts 44.3% of netlist cells (46.3% with repair buffers) over 1,108,574 um2 free of macros and keep-outs, and the two counts are not reconciled | runs P4, P5; `check-floorplan` on P11, P12 and P14 |
-| Channels between tiles | at most 30 um | 22.68 um | `check-floorplan`, runs P11, P12, P14 |
-| Outline | 4:1 strip | 4233.60 x 1058.40 um (4.0:1) | runs P4 to P14 |
+| Window period | at most 72 cycles | 72 | bench `workload`; P18R (signoff) |
+| Window latency | at most 160 cycles, under the interface's condition | 150 (`workload`); case `long_window` prints 217 and 342 cycles after one-sector windows of 131 and 256 clusters, outside the condition (design review CR-3, open) | P18R (signoff); bench commit ec26816 |
+| Coverage | lines and branches at least 90% | top bench lines 100%, branches 99.2%; tile 100% and 100% | P18R, P18C (signoff) |
+| Tile setup, slow corner | WNS >= 0 | +0.889 ns (signoff, max RC) | P18C (also P17) |
+| Tile hold, every corner | >= 0 | +0.084 ns (signoff, fast) | P18C |
+| Register-file read slack (tile) | >= 0 | +2.438 ns slow, +4.303 ns typical, +5.369 ns fast, each on its corner's extraction; one figure covers the four instances, which share the tile's view | P18C (`tile-targets-corners`) |
+| Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | P18C |
+| Tile utilization | 50% within a point | 49.7% (264,325 um2 of routed cells over 531,311 um2 of rows) | P18C (`check-floorplan-routed`) |
+| Tile outline | die area at most 566,400 um2 | 1109.76 x 510.30 um, 566,311 um2 | P18C (signoff goal) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record compared | P18C in its clone; T18V in the project's own folder (29 checks, lock and record compared); [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
+| Top setup, slow corner | WNS >= 0 | +0.217 ns (signoff, max RC, func), TNS 0; the flow's report of the routed ECO +0.069 ns | P18R; P18C |
+| Top hold, every corner | >= 0 | +0.093 ns at fast (signoff, func and shift), +0.142 ns typical, +0.211 ns slow | P18R |
+| Top slew, load and fanout | Liberty and SDC limits | pass at every corner (worst slew 2.488 ns against 2.507 ns at slow) | P18R |
+| Top clock-pin slew | 150 ps at typical | 69.6 ps | P18R |
+| Top DRC, LVS, routing, antennas | clean | pass (DRC without the density rules, tiles and SRAMs as black boxes) | P18R |
+| Top function after layout | gatesim, equivalence, RTL check | pass | P18R |
+| Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 116.2 mW at typical on the workload; top 0.114% (VDD), tile 0.086% (VSS) | P18R, P18C |
+| Current density, each supply net | DC limits of the technology LEF | top worst 0.317 of the limit (VSS Metal1), tile 0.203 (VDD Metal1) | P18C (`check-current-density`) |
+| Scan shift, every chain | all chains shift | tile 2 of 2 chains (689 and 690 bits); top 12 of 12 chains through the four tiles; each check fails a cut chain | P18C (`check-tile-scan`, `check-top-scan`) |
+| Four-state reset | no control output unknown after reset | pass | P18C (`check-reset-four-state`) |
+| TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | P18C (`check-topmetal2`) |
+| Flat timing across the hierarchy | setup and hold >= 0 in func and shift at every corner | func: setup +0.069, +1.908 and +2.564 ns, hold +0.195, +0.125 and +0.067 ns at slow, typical and fast; shift: setup at least +24.6 ns, hold +0.195, +0.124 and +0.067 ns; each check fails a bad input | P18C (`check-flat-timing`) |
+| Clock tree across the hierarchy | the specification's skew, tile and SRAM limits at every corner | pass in func and shift at every corner; at slow the top's registers 2.815 to 3.181 ns (skew 0.366 ns against 1.06 ns), each tile's registers 0.275 ns of skew with their medians 0.198 to 0.675 ns ahead of the top's, the SRAM pins 0.546 to 0.729 ns ahead; the fault case fails a tile loaded with 4 pF | P18C (`check-clock-tree`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record written (P18R); SIGNOFF PASS, 31 checks, record and lock compared (P18V); OPEN on the record alone in P18C, before it was written | P18R, P18C, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
+| Top utilization | 52% within a point | 53.5% (618,416 um2 of routed cells over 1,155,810 um2 of free rows); missed, pending | P18C (`check-floorplan-routed`) |
+| Top outline | 4:1 strip, die area at most 4,600,000 um2 | 4238.40 x 1062.18 um (3.99:1), 4,501,944 um2 | P18 (floorplan), P18R (signoff goal) |
+| Channels between tiles | at most 30 um | 18.90 um | P18C (`check-floorplan-routed`) |
 
-What is closed: the specification, interface reference and design review;
-the reference model; the RTL of both levels, frozen; the twelve-run
-self-checking bench with coverage and mutants; constraints by level and mode;
-the tile through GDS to `SIGNOFF PASS`; the top through its routed ECO to GDS
-and `SIGNOFF PASS` (P14R, P14V), with no router or DRC violation, setup, hold,
-load, slew and fanout met at every corner, its function after layout
-(gatesim, equivalence, the RTL check), power, IR drop, clock tree, current
-density, TopMetal2, scan shift through all twelve chains and the four-state
-reset all passing; the project's own checks, each with a failing case;
-`make signoff` from a clean clone run to its end for the current flow (P14)
-and reproducing the run before it byte for byte (P13 against P12, P11C
-against P11); `make handoff`.
+What is closed: the specification, interface reference, design review and
+integration reference; the reference model; the RTL of both levels, frozen;
+the twelve-run self-checking bench with coverage and mutants; constraints by
+level and mode; both levels on their new outlines (the tile 135 rows tall so
+that two tiles fill a column, the top sized for its routed cells at 52%)
+through GDS to `SIGNOFF PASS`, with no router or DRC violation, setup, hold,
+load, slew and fanout met at every corner, function after layout, power, IR
+drop, clock tree, current density, TopMetal2, scan shift through all twelve
+chains and the four-state reset all passing; the project's own checks, each
+with a failing case; `make handoff`, which writes every view from each
+level's last database with a SHA-256 manifest.
 
 What is open, each also in [signoff/pending](signoff/pending):
 
+- The top's utilization: 53.5% of its free rows in P18C against 52% within a
+  point. The outline was sized for P14's routed growth over synthesis
+  (1.2018); P18 grew 1.236, about 11,000 um2 of it from the hold margin of
+  0.10 ns that the tile's corner-extracted views needed (trial F1 at 0.05 ns:
+  52.6%). The next outline takes P18's growth, which keeps the die within its
+  goal.
 - Collector faults CR-2 (a backlog kept while every window fills one sector)
   and CR-3 (a period slip after a one-sector window of more than 130
-  clusters), from the design review. CR-3 stays open for release 1.0. The
-  bench's `one_sector` run goes on to case `long_window`, which checks its
-  records and prints its timing without holding it to the limits: a period
-  of 73 cycles after a 131-cluster window and of 198 after one of 256
-  (commit ec26816).
-- The SRAM clock tap of design review DR-12: the plan puts the SRAM clock
-  pins about 0.8 ns ahead of the register leaves at slow; in P14 they are
-  0.505 to 0.722 ns ahead of the leaves' median (2.743 ns), measured in a
-  scratch timing session on the routed ECO's database with max RC. Input
-  hold is met with hold buffers instead (`signoff` +0.065 ns at fast).
+  clusters), from the design review. Both stay open for release 1.0 under the
+  interface's condition. The bench's `one_sector` run goes on to case
+  `long_window`, which checks its records and prints its timing without
+  holding it to the limits: a period of 73 cycles after a 131-cluster window
+  and of 198 after one of 256 (commit ec26816).
+- The SRAM clock tap of design review DR-12: the plan puts the SRAM clock pins about 0.8 ns ahead of the register leaves at slow. In P18C they are 0.546 to 0.729 ns ahead of the top's median (3.076 ns), measured by `check-clock-tree`, and hold repair put 799 delay cells (13,047 um2) on the SRAM inputs, of 1,727 in the top, against the 1,200 to 2,000 that the tap was to avoid. Input hold is met (`signoff` +0.093 ns at fast).
 
-Checks that `signoff` reports as not applicable, and why: at the top,
-`frozen` (the configuration freezes nothing), `rebuilt` (no committed view is
-listed for rebuilding) and `faults` (no project fault is listed; the
-project's own checks carry their failing cases instead); at the tile also
-`macros` (it holds none), `levels` (no hardened block inside), `goals` (none
-listed) and, in a clone outside the project's folder, `lock`.
+Release 1.0 is not yet made. Its release run, `make signoff` from a clean
+checkout of the release commit, has not run.
 
 Noticed and left as they are:
 
-- The tile's Liberty views are written from its nominal-RC extraction, while
-  the top's sign-off times at max and min RC; the tile's boundary slacks in
-  the flat timing check are large (P12: +1.872 ns into the tiles, +1.583 ns
-  out of them).
+- Run P18C is a second `make signoff` in P18's build rather than a run from
+  a clean checkout: only the routed ECO, the GDS, the views and the checks
+  were redone, and P18's tile and top up to the final stage are byte for byte
+  those of the earlier commit (the tile's GDS has the same SHA-256 in P16, P17
+  and P18).
+- Three mutants survive the top's mutants check (96.7% caught, 90% of control
+  mutants): 105, a reset of `u_tile3.u_scheduler.issue_last`, which the new
+  case `reset_last_pair` puts into the cycle of the last issue, but the next
+  reset edge clears the register while everything that reads it is still in
+  reset, so nothing reaches a port; 7 and 107, a list bank's enable held high
+  in idle cycles. The specification now states the SRAM power intent, but
+  the bench may not read inside the design, so no check holds the enables.
 - On the flow's extraction, the final report and the flat timing check read
-  0.05 to 0.1 ns less setup slack than `signoff` in P11 and P12; in P14 the
-  routed ECO's report read +0.105 ns, the flat timing check +0.155 ns and
-  `signoff` +0.179 ns. Reading `signoff`'s own slow SPEF into a scratch
-  session of the flow gave the same -0.114 ns on P12 as the flow's SPEF,
-  with or without on-chip-variation analysis, so the extractions agree and
-  the difference lies in the timing session (on the worst path, clock
-  arrivals about 0.03 to 0.04 ns apart and cell delays about 1%); its cause
-  was not found. The routed ECO's setup target of 0.05 ns counts on it.
-- The clock tree's second buffers add a stage on 76 branches; their skew
-  against the rest of the tree was not looked at.
-- The flat timing check reports slacks and holds them to no limit.
-- `THREADS` is in no stage key, so a stage built at another thread count is
-  not run again.
-- The log check takes RSZ-0062 (setup repair short of its margin) as
-  harmless, so a stage with negative slack still passes it.
+  less setup slack than `signoff` (P18C: routed ECO +0.069 ns, `signoff`
+  +0.217 ns). The routed ECO's setup target of 0.05 ns counts on it.
+- The final stage reroutes every net, and its extraction read 1.1 ns less
+  setup than its own estimate on global routes in P18 (collector queue nets
+  driven by `sg13g2_o21ai_1`, which has no larger drive). The routed ECO now
+  buffers such drivers; the flow still depends on it.
+- The log check takes RSZ-0062 and RSZ-0064 (setup and hold repair short of
+  their margins) as harmless, so a stage with negative slack still passes it.
 - The four-state reset check judges `out_valid` and `flag_valid` only
   through their values after reset.
 - Sign-off's DRC ran without the density rules, and its DRC and LVS treat
   the tiles and SRAMs as black boxes (the tile passes its own).
 - The ECO stage suppresses STA-1651 while it reads the routed parasitics
   back onto nets that its buffers have split.
-- For load, the routed ECO sizes a driver up, or at its largest drive puts
-  a buffer at its pin; no run has needed the buffer (R2, P14), so that
-  branch has not run on a routed database. Its setup sizing keeps a trial
-  only where the total negative slack and the hold slack get no worse, so it
-  can stop short of its target on a path whose cells have no larger drive.
-- The routed ECO reroutes the nets of the cells that it moved to make room
-  (162 nets in P14, the farthest move 1.92 um). Where a row has no room
-  either way, the legalizer places the grown cell and may take it far; no
-  run has hit that case.
-- A SPEF written by the flow carries its date, so the handoff's SPEF sums
-  differ between runs whose views and GDS are byte for byte the same.
+- The routed ECO's no-room branch (a grown cell with no room in its row
+  either way) has not run on a routed database.
+- Each hand-off SDC holds for its own corner only, since the budgets are
+  written out against that corner's clock arrival.
 
 ## Tools
 
@@ -170,13 +166,15 @@ case.
 | `make LEVEL=pair_tile place` | tile synthesized, floorplanned and placed in `build/pair_tile/` |
 | `make LEVEL=pair_tile handoff` | tile routed, GDS and abstract (LEF, Liberty per corner) from the final database |
 | `make LEVEL=pi0_veto place` | top synthesized, floorplanned and placed against the tile's abstract |
-| `make LEVEL=LEVEL handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a level in `build/LEVEL/handoff/` |
+| `make LEVEL=LEVEL handoff` | a level's views in `build/LEVEL/handoff/`: GDS, LEF, Liberty for each corner from that corner's extraction, netlists with and without supply pins, SPEF for each corner (date blanked), SDC for each mode and corner with the budgets written out, and a manifest with every view's SHA-256 |
+| `make integration-tables HANDOFF_RUN=...` | the generated tables of the integration reference, from both levels' hand-off views |
 | `make LEVEL=pi0_veto eco` | the top through the final stage and its routed ECO (`7_eco.*`) |
 | `make signoff` | every level rebuilt to GDS, `signoff` on each and the project's own checks |
 | `make ci` | the landing checks |
 
 Every stage writes its own database and is run again only when the content of
-its inputs changes. `build/` is a working folder and is not kept in git.
+its inputs changes. Stages run at six threads (`THREADS`, pinned in the
+`Makefile` and part of every stage key). `build/` is a working folder and is not kept in git.
 
 ## Layout of the repository
 
@@ -188,6 +186,6 @@ its inputs changes. `build/` is a working folder and is not kept in git.
 | `constraints/` | one SDC per level and mode |
 | `flow/` | the Tcl flow library, its steps and the files of each level |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `scripts/` | the project's own checks |
-| `doc/` | specification, interface reference, floorplan, constraints, flow and design review |
+| `scripts/` | the project's own checks and the hand-off scripts |
+| `doc/` | specification, interface reference, floorplan, constraints, flow, design review and integration reference |
 | `runs/` | the table of runs, their records and the layout pictures |
