@@ -154,8 +154,9 @@ fast corner with min RC, whose capacitances are 1.12 and 0.88 times nominal
 file only in their capacitance unit). Each corner is timed with its own
 file. OpenRCX's ``adjust_rc`` is not used, since within one session it
 scales from its earlier calls (run P10). In run P9, timed at nominal, the top's final stage read -0.075 ns
-of setup slack where sign-off read -0.218 ns. The abstract still reads the
-nominal file, so the tile's views are those of nominal RC.
+of setup slack where sign-off read -0.218 ns. The abstract reads each
+corner's file for that corner's view, the slow view at max RC and the fast
+view at min RC.
 
 The abstract is written from ``ABSTRACT_SOURCE``. Its default is the
 level's last stage (``7_eco`` at the top, ``7_final`` at the tile) when that
@@ -284,13 +285,13 @@ each copy and stops unless the source has exactly one. Identical runs then
 give identical sums.
 
 The committed SDC count their port budgets from a register chosen by the
-sign-off tool's helper. ``handoff_sdc.tcl`` reads the last database with the
+sign-off tool's SDC procedures. ``handoff_sdc.tcl`` reads the last database with the
 corner's views and SPEF, reads the mode's SDC after the parasitics as
 sign-off does, and writes it again with the reference register's arrival as
 a number. OpenSTA takes the reference's late arrival for a maximum delay and
 its early arrival for a minimum one, so an input delay gains that arrival
 and an output delay loses it. The clocks are set propagated in its place.
-Any other line that uses the helper stops the script. Each session also
+Any other line that uses those procedures stops the script. Each session also
 writes ``reports/handoff_sdc.MODE.CORNER.txt`` with the reference register,
 the clock arrivals at the level's flops, SRAMs and blocks, and the setup and
 hold slack at every port.
