@@ -114,10 +114,10 @@ checkout of the release commit, has not run.
 Noticed and left as they are:
 
 - Run P18C is a second `make signoff` in P18's build rather than a run from
-  a clean checkout: only the routed ECO, the GDS, the views and the checks
-  were redone, and P18's tile and top up to the final stage are byte for byte
-  those of the earlier commit (the tile's GDS has the same SHA-256 in P16, P17
-  and P18).
+  a clean checkout. It kept the top's stages up to the final stage and redid
+  the routed ECO, the GDS, the views and the checks. The tile's final stage
+  ran again there with the same result (the tile's GDS has the same SHA-256
+  in P16, P17 and P18C).
 - Three mutants survive the top's mutants check (96.7% caught, 90% of control
   mutants): 105, a reset of `u_tile3.u_scheduler.issue_last`, which the new
   case `reset_last_pair` puts into the cycle of the last issue, but the next
