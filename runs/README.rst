@@ -550,4 +550,5 @@ its ECO stage, written by ``scripts/stage_picture.py`` from a DEF of
 ``6_route.odb``),
 ``pi0_veto_cts.png`` (P4 after the clock tree, written by
 ``scripts/stage_picture.py`` from the stage's DEF) and ``pi0_veto_place.png``
-(the placed top of the floorplan trial P1, after its fix).
+(P18's placed top on the new outline, from a DEF of ``4_place.odb`` without
+its supply wiring, by ``scripts/stage_picture.py``).

@@ -108,8 +108,24 @@ What is open, each also in [signoff/pending](signoff/pending):
   and of 198 after one of 256 (commit ec26816).
 - The SRAM clock tap of design review DR-12: the plan puts the SRAM clock pins about 0.8 ns ahead of the register leaves at slow. In P18C they are 0.546 to 0.729 ns ahead of the top's median (3.076 ns), measured by `check-clock-tree`, and hold repair put 799 delay cells (13,047 um2) on the SRAM inputs, of 1,727 in the top, against the 1,200 to 2,000 that the tap was to avoid. Input hold is met (`signoff` +0.093 ns at fast).
 
-Release 1.0 is not yet made. Its release run, `make signoff` from a clean
-checkout of the release commit, has not run.
+- No single `make signoff` from a clean checkout has ended with both levels
+  signed off on the new outlines: P18 stopped at the top's utilization, and
+  P18C continued in P18's build (row `clean_signoff_run`).
+- Release 1.0 is not made. Its release run, `make signoff` from a clean
+  checkout of the release commit, has not run, and `signoff run --release`
+  has not run at the top (row `release_run`).
+- The SRAM power intent of the specification has no check, and mutants 7
+  and 107 survive (row `bank_enable_power_intent`); mutant 105 survives the
+  new reset case (row `reset_issue_last`).
+
+Full size: the top holds the four tiles and the twelve SRAMs and 34,940
+placed cells of its own (P18C's routed ECO, fill excluded), each tile 20,510,
+116,980 over both levels, in modes `func` and `shift` at the slow, typical and
+fast corners. The full sign-off reports are built in `build/signoff/LEVEL/`
+(`report.json` and each tool's log) and the flow's in `build/LEVEL/reports/`;
+[runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) (P18V) and
+[runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) (T18V) are their
+excerpts.
 
 Noticed and left as they are:
 
@@ -144,6 +160,21 @@ Noticed and left as they are:
   either way) has not run on a routed database.
 - Each hand-off SDC holds for its own corner only, since the budgets are
   written out against that corner's clock arrival.
+- The top's hand-off LEF carries no antenna figures, and its Metal4
+  obstruction covers the pin shapes, so the chip must reach the pins from
+  outside the edge.
+- The clock-tree check's limits rest on hop and clock-to-output figures from
+  a timing session of the kit's Liberty views that is not committed; the
+  series buffers of the top's tree were looked at on P14 (runs/clock_tree.rst),
+  not again on P18C's tree.
+- The bench exempts case `long_window` from the timing limits by its name,
+  and case `reset_last_pair` places its reset 76 idle cycles in, a figure
+  measured once; a timing change of the RTL would move it without a failure.
+- `make integration-tables` is not part of `make handoff`, since it needs the
+  run's name; its tables were written from P18C's build.
+- The top's placement stage read -0.255 ns (P18) and its final stage -1.118 ns
+  before the routed ECO; the collector's queue logic spreads over the wider
+  spine at a density of 0.60.
 
 ## Tools
 
