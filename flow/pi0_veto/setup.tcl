@@ -5,9 +5,10 @@ set sdc(shift) constraints/pi0_veto.shift.sdc
 
 # floorplan
 set core_utilization 0.52
-# cells over synthesized cells on run P14, placed (513,497 um2) and routed (601,221 um2), from 500,266 um2
-set placed_growth 1.0264
-set growth_allowance 1.2018
+# cells over synthesized cells on run P18, placed (513,876 um2) and routed (618,416 um2), from 500,266 um2;
+# P18 repaired hold at the 0.10 ns margin that the tile's corner-extracted views need
+set placed_growth 1.0272
+set growth_allowance 1.2362
 set core_aspect 4.0
 set core_margin 10.0
 set tile_channel 0.0
