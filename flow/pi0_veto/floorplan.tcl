@@ -19,6 +19,29 @@ proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# The rails stop a block halo, in whole sites, short of an SRAM's west and east edges. A TopMetal1 strap
+# over a rail's end with less than a via's width of rail under it gets no via there (PDN-0110), so each
+# SRAM moves by whole sites, the least distance in the direction given, until neither rail end lies
+# under a strap or within half a micron of one.
+proc clear_of_straps {x width direction} {
+    set gap [snap $::block_halo $::site_width]
+    set half_pitch [expr {$::strap_pitch / 2}]
+    for {set step 0} {$step < 200} {incr step} {
+        set trial [expr {$x + $direction * $step * $::site_width}]
+        set clear 1
+        foreach rail_end [list [expr {$trial - $gap}] [expr {$trial + $width + $gap}]] {
+            set nearest [expr {round(($rail_end - $::strap_offset) / $half_pitch) * $half_pitch + $::strap_offset}]
+            if {abs($rail_end - $nearest) < $::strap_width / 2 + 0.5} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            return $trial
+        }
+    }
+    error "floorplan: no spot near $x um keeps the rail ends clear of the straps"
+}
+
 # tiles and SRAMs
 foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
     set tile($name) [find_macro pair_tile $name]
@@ -96,8 +119,8 @@ for {set round 0} {$round < 6} {incr round} {
     set spot($tile(u_tile3)) [list $east_x $north_y MY]
 
     # list banks beside their tiles, across the channel that carries the load path to the tile pins
-    set west_x [snap [expr {$tile_width + $column_channel}] $site_width]
-    set east_bank_x [snap_down [expr {$core_width - $tile_width - $column_channel - $list_width}] $site_width]
+    set west_x [clear_of_straps [snap [expr {$tile_width + $column_channel}] $site_width] $list_width 1]
+    set east_bank_x [clear_of_straps [snap_down [expr {$core_width - $tile_width - $column_channel - $list_width}] $site_width] $list_width -1]
     if {$east_bank_x - $west_x - $list_width < 2 * $sram_halo} {
         error "floorplan: the list banks do not fit side by side in the spine"
     }
@@ -122,6 +145,7 @@ for {set round 0} {$round < 6} {incr round} {
         if {$inst eq [lindex $feeder_row 2]} {
             set x [snap [expr {$middle + $pin_gap / 2}] $site_width]
         }
+        set x [clear_of_straps $x [micron [[$inst getMaster] getWidth]] 1]
         set spot($inst) [list $x $top_y R0]
         set x [snap [expr {$x + [micron [[$inst getMaster] getWidth]] + 2 * $sram_halo}] $site_width]
     }

@@ -9,7 +9,7 @@ set_voltage_domain -power VDD -ground VSS
 # rails, and TopMetal1 straps across the whole block as its supply pins
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 78.72 -offset 19.68
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # tiles bring their supply up on Metal5, which the straps cross

@@ -50,6 +50,10 @@ set macro_orientation {
 # layers
 set signal_layers Metal2-Metal5
 set supply_pin_layer TopMetal1
+# TopMetal1 supply straps, VSS and VDD in turn, centres from the core's west edge
+set strap_width 4.0
+set strap_pitch 78.72
+set strap_offset 19.68
 
 # placement
 set place_density 0.60
