@@ -59,8 +59,10 @@ The top's utilization is its routed standard-cell area, fill excluded, over
 the free rows: the core less the tiles, the SRAMs, their keep-outs and every
 hard placement blockage (the specification, section Sizes). The core is sized
 so that this comes to 52%. The top's cells are counted at their routed size,
-the synthesized area grown by the ratio of run P14 (601,221 um2 routed over
-500,266 um2 synthesized, 1.2018). The tiles fill their columns, which take no
+the synthesized area grown by the ratio of run P18 (618,416 um2 routed over
+500,266 um2 synthesized, 1.2362). Run P14 grew 1.2018, and its outline
+routed P18 at 53.5%: P18 repaired hold at a margin of 0.10 ns, which the
+tile's corner-extracted views need, against P14's 0.05 ns. The tiles fill their columns, which take no
 top cells, so a column counts in full. Keep-outs are clipped at the core edge
 and counted once where they meet, so the script repeats the sizing from the
 placed keep-outs until it settles. The height follows from the die's aspect of
@@ -75,29 +77,29 @@ placed keep-outs until it settles. The height follows from the die's aspect of
      - 1109.76 x 510.30 um, 135 rows
    * - Tile columns with the row cut on their spine edge, SRAMs and keep-outs,
        counted once
-     - 3,228,273 um2
+     - 3,236,678 um2
    * - Top cells, 500,266 um2 synthesized with scan and without synthesis
-       buffers, grown by 1.2018
-     - 601,230 um2
+       buffers, grown by 1.2362
+     - 618,429 um2
    * - Room for them at 52%
-     - 1,156,193 um2
+     - 1,189,287 um2
    * - Margins, whole sites and rows
      - 10.08 um and 11.34 um
    * - Core height from the aspect, up to whole rows of 3.78 um
-     - 1039.50 um (275 rows)
+     - 1043.28 um (276 rows)
    * - Core width from the area, up to whole sites of 0.48 um
-     - 4218.24 um
+     - 4242.72 um
    * - Die
-     - 4238.40 x 1062.18 um (3.99 to 1), 4,501,944 um2
+     - 4262.88 x 1065.96 um (4.00 to 1), 4,544,060 um2
    * - Free rows and the expected utilization
-     - 1,156,587 um2, 52.0%
+     - 1,189,667 um2, 52.0%
 
 The die lies within the outline goal of 4,600,000 um2, which allows for 20 um
 keep-outs on every SRAM edge. Two lower bounds on the height hold as well. Two
 tiles need 1020.60 um, and the SRAM stack (two bank pairs with their channels,
 the gap between the pairs, the least feeder band and the feeder row) needs
 870.78 um. The aspect sets the height, and the tile channel is what is left
-of the column, 18.90 um against the limit of 30 um. The channel is blocked to
+of the column, 22.68 um against the limit of 30 um. The channel is blocked to
 the top's cells, since it can be reached only from the spine's end.
 
 
@@ -107,7 +109,13 @@ Macros
 Coordinates are the lower-left corners of the placed macros in the die, in
 um. The floorplan script derives them from the tile's abstract and the
 synthesized area, so every run of this netlist gives the same figures.
-Every macro is fixed on the site grid.
+Every macro is fixed on the site grid. The Metal1 rails stop 2.40 um (the
+block halo in whole sites) short of an SRAM's west and east edges, and a
+TopMetal1 strap that lies over a rail's end with less than a via's width of
+rail beneath it gets no via there (PDN-0110). Each SRAM is therefore moved by
+whole sites, the least distance away from its neighbour or its tile, until
+both its rail ends lie at least 0.5 um clear of every strap: ``u_theta`` and
+``u_gain0`` moved 4.80 um east and the east bank column 1.44 um west.
 
 .. list-table::
    :header-rows: 1
@@ -118,50 +126,50 @@ Every macro is fixed on the site grid.
      - Orientation
    * - ``u_tile0``
      - 10.08
-     - 540.54
+     - 544.32
      - R0
    * - ``u_tile1``
      - 10.08
      - 11.34
      - R0
    * - ``u_tile2``
-     - 3118.56
+     - 3143.04
      - 11.34
      - MY
    * - ``u_tile3``
-     - 3118.56
-     - 540.54
+     - 3143.04
+     - 544.32
      - MY
    * - ``u_feeder.u_theta``
-     - 1395.36
-     - 929.88
+     - 1412.64
+     - 933.66
      - R0
    * - ``u_feeder.u_gain0``
-     - 1832.16
-     - 929.88
+     - 1849.44
+     - 933.66
      - R0
    * - ``u_feeder.u_gain1``
-     - 2169.60
-     - 929.88
+     - 2181.60
+     - 933.66
      - R0
    * - ``u_feeder.u_phi``
-     - 2426.40
-     - 929.88
+     - 2438.40
+     - 933.66
      - R0
    * - ``u_lists.u_list0_0``, ``u_lists.u_list3_0``
-     - 1155.84, 2485.92
+     - 1155.84, 2508.96
      - 362.88
      - MX
    * - ``u_lists.u_list0_1``, ``u_lists.u_list3_1``
-     - 1155.84, 2485.92
+     - 1155.84, 2508.96
      - 574.56
      - R0
    * - ``u_lists.u_list1_0``, ``u_lists.u_list2_0``
-     - 1155.84, 2485.92
+     - 1155.84, 2508.96
      - 11.34
      - MX
    * - ``u_lists.u_list1_1``, ``u_lists.u_list2_1``
-     - 1155.84, 2485.92
+     - 1155.84, 2508.96
      - 223.02
      - R0
 
@@ -220,12 +228,12 @@ layer.
    * - Tile to bank column
      - 40.32 um, no cells
      - Metal2 37 and Metal4 48 of 84
-     - 36.00
+     - 36.00 west, 37.60 east
      - a 10 um keep-out and 26 um that take cells at 30% at most
    * - Feeder band, bank 1 to the feeder row
      - 172.28 um
      - Metal3 165 and Metal5 82 of 410
-     - 236.54
+     - 240.32
      - a 10 um and a 20 um keep-out and 206 um of cells
    * - Feeder row, theta to gain0 and gain1 to phi
      - 40 um
@@ -235,12 +243,12 @@ layer.
    * - Feeder row, gain0 to gain1
      - 100 um
      - Metal2 36 and Metal4 66 of 208
-     - 100
+     - 95.36
      - the north pins and their wires, with cells between the keep-outs
    * - Tile channel
      - 22.68 um
      - none
-     - 18.90
+     - 22.68
      - what is left of the column, blocked
 
 The channel from a tile to its bank column carries the load path from the
@@ -269,13 +277,13 @@ middle of their edge.
      - ``scan_in[0]`` to ``scan_in[11]``, ``test_mode``, ``scan_en``,
        ``clk``, ``rst_n``, ``in_valid``, ``in_ready``, ``in_data[0]`` to
        ``in_data[39]``
-     - 2078.40 to 2160.48
+     - 2090.40 to 2172.48
    * - south
      - ``out_valid``, ``out_ready``, ``out_data[0]`` to ``out_data[47]``,
        ``scan_out[0]`` to ``scan_out[11]``
-     - 2075.52 to 2163.36
+     - 2087.52 to 2175.36
 
-The north pins lie over the 100 um gap between the two gain tables, so their
+The north pins lie over the 95.36 um gap between the two gain tables, so their
 wires reach the feeder band without crossing an SRAM.
 
 

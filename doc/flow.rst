@@ -458,7 +458,9 @@ in the order of a list of patterns, and a ``-`` leaves a gap of four pin
 pitches). The tile takes its height from ``die_rows`` and its width
 from ``synth_area``, ``growth_allowance`` and ``core_utilization``. The top
 derives its outline from the tile's abstract, the SRAM keep-outs and its own
-cells at their routed size, fixes the tiles and SRAMs, blocks the tile
+cells at their routed size, fixes the tiles and SRAMs (each SRAM moved by
+whole sites until its rail ends lie clear of the TopMetal1 straps, whose
+width, pitch and offset the level's setup names), blocks the tile
 channels and the SRAM keep-outs for cells, lays partial blockages over the
 channels between the tiles and the bank columns, and removes the rows under
 the blocks. The Top-level floorplan document gives the arrangement and its
@@ -543,6 +545,17 @@ cell changed:
 #. give each driver over its load limit the next drive of its cell, or a
    ``sg13g2_buf_8`` at its pin where it has none
    (``reports/routed_eco_load.*``)
+#. treat the same way each driver whose net is over 90% of a pin's slew
+   limit or of the driver's load limit, with the limits read from the
+   standard cells' Liberty at slow by pin (the library's default where a pin
+   has none) and, for SRAM pins, the SRAM view's tightest input slew limit;
+   tie cells are left out, since their nets are constant
+   (``reports/routed_eco_margin.*``, three rounds). Run P19's routed ECO,
+   which had no such step, left eight pins of four ``sg13g2_o21ai_1`` nets
+   at 3.0 to 3.1 ns of slew against 2.507 ns, a hold buffer's SRAM data pin
+   at 0.79 ns against 0.595 ns, and a list register's output at 311 fF
+   against 300 fF after the route had moved its wire from 292 fF; sign-off
+   failed all three.
 #. for each endpoint under a setup target of 0.05 ns, worst first, try the
    two next larger drives of every cell on its data path, one at a time on
    the extracted parasitics, which a resized cell keeps; keep the trial that
@@ -683,7 +696,7 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
        ``utilization`` alone (below it).
        ``check-floorplan-channel-fault``: ``tests/cases/flow_damage_channel.tcl``
        moves ``u_tile1`` of the routed top three rows south and ``u_tile0``
-       three rows north, which widens their channel from 18.90 to 41.58 um.
+       three rows north, which widens their channel from 22.68 to 45.36 um.
        The check must fail ``channels``, and every other item must end as on
        the undamaged database.
    * - (every stage log)

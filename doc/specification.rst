@@ -500,9 +500,9 @@ register file and its read multiplexers take 8,649 cells and each lane 4,231.
    * - ``pi0_veto`` (own cells)
      - 28,652
      - 500,266
-     - 52%, with 20.2% growth
-     - 4218.24 x 1039.50
-     - 4238.40 x 1062.18
+     - 52%, with 23.6% growth
+     - 4242.72 x 1043.28
+     - 4262.88 x 1065.96
 
 Utilization is the level's routed standard-cell area, fill excluded, over
 the area where its standard cells may stand: the core less the macros, their
@@ -510,8 +510,8 @@ keep-outs and every hard placement blockage, counted as the site rows that
 remain uncovered by a hard blockage. Partial blockages hold cells and count as
 free. A level meets its target when the routed figure lies within one point
 of it. At placement the expected figure is the target scaled by the placed
-over the routed growth of the reference run P14 (45.2% in the tile, 44.4% at
-the top).
+over the routed growth of the reference run, P14 for the tile (45.2%) and P18
+for the top (43.2%).
 
 The tile's core is its synthesized area with scan, enlarged by the growth of
 run P14's routed tile (228,593 um2 to 265,646 um2, 16.2%) for repair buffers,
@@ -520,7 +520,9 @@ die, 510.30 um, so that two tiles fill a column of the top, and its width
 follows from the area. The top's outline is a 4:1 strip whose core holds the
 two tile columns, the twelve SRAMs with their keep-outs (20 um on the pin
 edge, 10 um elsewhere), and the top's cells at 52%, counted at their routed
-size with run P14's growth (500,266 um2 to 601,221 um2, 20.2%). The floorplan
+size with run P18's growth (500,266 um2 to 618,416 um2, 23.6%), which holds
+the hold repair at the 0.10 ns margin that the tile's corner-extracted views
+need (run P14, at 0.05 ns, grew 20.2%). The floorplan
 document gives the derivation.
 
 The top's own logic is larger than the planned 10,000 cells. The feeder's
@@ -557,9 +559,9 @@ in a 4:1 strip. The outlines derived above lie within them:
      - 566,310
      - 566,400
    * - ``pi0_veto``
-     - 4218.24 x 1039.50
-     - 4238.40 x 1062.18
-     - 4,501,944
+     - 4242.72 x 1043.28
+     - 4262.88 x 1065.96
+     - 4,544,060
      - 4,600,000
 
 Both outlines are fixed by the flow from these figures.

@@ -41,6 +41,163 @@ proc buffer_slow_drivers {target slew_limit buffer_prefix} {
     puts "eco_sizing: $buffered drivers at their largest drive buffered for setup, judged after the route"
 }
 
+# Slew and load with a margin. The ECO's route of the changed nets moves their neighbours' wires too,
+# and sign-off extracts a little above the flow: in run P19 the routed ECO left eight pins of four
+# sg13g2_o21ai_1 nets at 3.0 to 3.1 ns of slew against 2.507 ns (those nets were on no path under the
+# setup target), and the route moved u_lists.u_list0_1.read_data[15] from 292 fF to 311 fF against
+# 300 fF. A driver whose net is over a fraction of its cell's slew or load limit is treated as over it.
+# The limits are read from the Liberty views at slow: the standard cells' by pin, with the library's
+# default where a pin has none, and each SRAM's as its tightest input slew limit for every pin, since its
+# limits stand on buses.
+proc read_liberty_limits {file limits_name tightest} {
+    upvar $limits_name limits
+    set handle [open $file]
+    set defaults [dict create max_transition "" max_capacitance ""]
+    set cells {}
+    set cell ""
+    set pin ""
+    set least ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*default_(max_transition|max_capacitance)\s*:\s*"?([0-9.eE+-]+)"?} $line -> kind value]} {
+            dict set defaults $kind $value
+        } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+            lappend cells $cell
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        } elseif {$cell ne "" && [regexp {^\s*(max_transition|max_capacitance)\s*:\s*"?([0-9.eE+-]+)"?} $line -> kind value]} {
+            if {$tightest} {
+                if {$kind eq "max_transition" && ($least eq "" || $value < $least)} {
+                    set least $value
+                }
+            } elseif {$pin ne ""} {
+                set limits($kind,$cell/$pin) $value
+            }
+        }
+    }
+    close $handle
+    if {![llength $cells]} {
+        error "routed_eco: no cell in $file"
+    }
+    foreach cell $cells {
+        if {$tightest} {
+            if {$least eq ""} {
+                error "routed_eco: no slew limit in $file"
+            }
+            set limits(max_transition,$cell) $least
+            continue
+        }
+        dict for {kind value} $defaults {
+            if {$value eq ""} {
+                error "routed_eco: no default_$kind in $file"
+            }
+            set limits($kind,$cell) $value
+        }
+    }
+}
+
+proc pin_limit {limits_name kind cell pin} {
+    upvar $limits_name limits
+    if {[info exists limits($kind,$cell/$pin)]} {
+        return $limits($kind,$cell/$pin)
+    }
+    if {[info exists limits($kind,$cell)]} {
+        return $limits($kind,$cell)
+    }
+    return ""
+}
+
+proc timer_pin {iterm} {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "routed_eco: the timer has no pin $name"
+    }
+    return $pin
+}
+
+# drivers whose nets are over SLEW_FRACTION of a pin's slew limit or LOAD_FRACTION of the driver's load limit
+proc electrical_violators {report slew_fraction load_fraction} {
+    read_liberty_limits $::cell_liberty(slow) limits 0
+    foreach macro $::macros {
+        read_liberty_limits [sram_liberty $macro slow] limits 1
+    }
+    set drivers {}
+    set handle [open $report w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        # tie cells drive constants, which have no transition to judge
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
+            || [regexp {tiehi|tielo} [[[$driver getInst] getMaster] getName]]} continue
+        set pin [timer_pin $driver]
+        if {[sta::is_clock $pin]} continue
+        set cell [[[$driver getInst] getMaster] getName]
+        set load [expr {[[$pin net] capacitance [sta::cmd_scene] max] * 1e12}]
+        set load_limit [pin_limit limits max_capacitance $cell [[$driver getMTerm] getName]]
+        set over [expr {$load_limit ne "" && $load > $load_fraction * $load_limit}]
+        set worst ""
+        foreach other [$net getITerms] {
+            set slew_limit [pin_limit limits max_transition [[[$other getInst] getMaster] getName] [[$other getMTerm] getName]]
+            if {$slew_limit eq ""} continue
+            set other_pin [timer_pin $other]
+            set slew [expr {max([get_property $other_pin slew_max_rise], [get_property $other_pin slew_max_fall])}]
+            if {$slew > $slew_fraction * $slew_limit} {
+                set over 1
+                set worst [format "%s at %.3f ns of %.3f" [get_full_name $other_pin] $slew $slew_limit]
+            }
+        }
+        if {$over} {
+            lappend drivers [get_full_name $pin]
+            puts $handle [format "%s %s: %.1f fF of %s fF%s" [get_full_name $pin] $cell [expr {1000 * $load}] \
+                [expr {$load_limit eq "" ? "none" : [format %.0f [expr {1000 * $load_limit}]]}] \
+                [expr {$worst eq "" ? "" : ", slew $worst"}]]
+        }
+    }
+    close $handle
+    return $drivers
+}
+
+# each such driver takes the next drive of its cell, or a buffer at its pin at the largest drive; three rounds
+proc size_electrical_violators {report_prefix buffer_prefix slew_fraction load_fraction} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set pins [lmap pin [electrical_violators $report_prefix.$round.txt $slew_fraction $load_fraction] {
+            if {[dict exists $::load_buffered $pin]} continue
+            set pin
+        }]
+        if {![llength $pins]} {
+            puts "routed_eco: no driver over its slew or load margin after [expr {$round - 1}] rounds"
+            return
+        }
+        set sized 0
+        set buffered 0
+        foreach pin $pins {
+            set inst [report_pin_instance $pin]
+            set cells [larger_drives [[$inst getMaster] getName]]
+            if {[llength $cells]} {
+                resize $inst [lindex $cells 0]
+                incr sized
+                continue
+            }
+            set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+            set box [$iterm getBBox]
+            set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            set index [dict size $::load_buffered]
+            insert_buffer -buffer_cell $::load_buffer_cell -net [[sta::find_pin $pin] net] \
+                -location $location -buffer_name ${buffer_prefix}_$index -net_name ${buffer_prefix}_net_$index
+            dict set ::load_buffered $pin ${buffer_prefix}_$index
+            incr buffered
+        }
+        puts "routed_eco: margin round $round, $sized drivers sized up, $buffered buffered"
+    }
+}
+
 # The flow's timing reads 0.05 to 0.1 ns below sign-off's on the same layout (runs P11 and P12), so
 # this target leaves sign-off that much more.
 set routed_eco_setup_target 0.05
@@ -76,6 +233,8 @@ set load_buffer_cell sg13g2_buf_8
 set load_buffered [dict create]
 suppress_message STA 1651
 size_overloaded_drivers $reports/routed_eco_load routed_eco
+# margins of 10% on slew and load
+size_electrical_violators $reports/routed_eco_margin routed_eco_margin 0.9 0.9
 unsuppress_message STA 1651
 
 # Setup: cells on the paths that miss the target are sized on the extraction, one trial at a time, and a
