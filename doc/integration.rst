@@ -9,8 +9,10 @@ across the whole block. Inside, it holds four instances of the hardened
 partition ``pair_tile`` and twelve SRAMs of the kit. TopMetal2 is left to the
 chip.
 
-Figures come from the build of run P18C (commit 8257a3b), the routed ECO of
-clean run P18 judged again, and its sign-off runs. Sizes and
+Figures of the top come from the build of run P21 (commit 86e5a45), whose top
+was built from its floorplan in run P19 on a copy of P18's build and whose
+routed ECO P21 rebuilt, and from its sign-off run P21R; figures of the tile
+come from the build of run P18C and its sign-off runs. Sizes and
 positions stand only in the generated tables. Those tables are written into
 this document by ``scripts/integration_tables.py`` (``make
 integration-tables HANDOFF_RUN=...``) from the hand-off views and reports of
@@ -67,8 +69,8 @@ read. The chip does not have those procedures, so ``scripts/handoff_sdc.tcl`` wr
 each mode's constraints again with that arrival as a number, which holds for
 one corner only. ``make handoff`` then reads every written SDC with the
 hand-off SPEF alone and requires the setup and hold slack at every port to
-equal that of the committed SDC within 0.5 ps. On the build of run P18C this
-passed for all 152 ports of the tile and all 119 ports of the top, in both
+equal that of the committed SDC within 0.5 ps. This passed for all 152 ports
+of the tile (P18C) and all 119 ports of the top (P21), in both
 modes at all three corners. The LEF is held to the netlist's ports, its
 supply pins to TopMetal1 alone, and TopVia2 and TopMetal2 must be empty.
 
@@ -81,7 +83,7 @@ symmetry. The block was built and checked in R0, with the input stream on the
 north edge.
 
 .. begin generated outline
-.. written by scripts/integration_tables.py from the hand-off LEFs of the build of run P18C (commit 8257a3b); edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off LEFs of the build of run P21 (commit 86e5a45); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,7 @@ north edge.
      - Symmetry
    * - ``pi0_veto``
      - BLOCK
-     - 4238.40 x 1062.18
+     - 4262.88 x 1065.96
      - 0, 0
      - none
    * - ``pair_tile``
@@ -108,7 +110,7 @@ The tiles and the SRAMs stand inside the block as given below, each at the
 lower left corner of its placed outline.
 
 .. begin generated instances
-.. written by scripts/integration_tables.py from the top's 7_eco.def of the build of run P18C (commit 8257a3b); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's 7_eco.def of the build of run P21 (commit 86e5a45); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -120,22 +122,22 @@ lower left corner of its placed outline.
      - Size (um)
    * - ``u_feeder.u_gain0.u_macro``
      - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
-     - 1832.16, 929.88
+     - 1849.44, 933.66
      - R0
      - 236.80 x 118.78
    * - ``u_feeder.u_gain1.u_macro``
      - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
-     - 2169.60, 929.88
+     - 2181.60, 933.66
      - R0
      - 236.80 x 118.78
    * - ``u_feeder.u_phi.u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - 2426.40, 929.88
+     - 2438.40, 933.66
      - R0
      - 416.64 x 118.78
    * - ``u_feeder.u_theta.u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - 1395.36, 929.88
+     - 1412.64, 933.66
      - R0
      - 416.64 x 118.78
    * - ``u_lists.u_list0_0.u_macro``
@@ -160,27 +162,27 @@ lower left corner of its placed outline.
      - 596.48 x 118.78
    * - ``u_lists.u_list2_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2485.92, 11.34
+     - 2508.96, 11.34
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list2_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2485.92, 223.02
+     - 2508.96, 223.02
      - R0
      - 596.48 x 118.78
    * - ``u_lists.u_list3_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2485.92, 362.88
+     - 2508.96, 362.88
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list3_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2485.92, 574.56
+     - 2508.96, 574.56
      - R0
      - 596.48 x 118.78
    * - ``u_tile0``
      - ``pair_tile``
-     - 10.08, 540.54
+     - 10.08, 544.32
      - R0
      - 1109.76 x 510.30
    * - ``u_tile1``
@@ -190,12 +192,12 @@ lower left corner of its placed outline.
      - 1109.76 x 510.30
    * - ``u_tile2``
      - ``pair_tile``
-     - 3118.56, 11.34
+     - 3143.04, 11.34
      - MY
      - 1109.76 x 510.30
    * - ``u_tile3``
      - ``pair_tile``
-     - 3118.56, 540.54
+     - 3143.04, 544.32
      - MY
      - 1109.76 x 510.30
 
@@ -209,7 +211,7 @@ Signal pins lie on the block's edges, on the layers given below. Positions
 are the centres of the pin shapes in the block's coordinates.
 
 .. begin generated pins
-.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P18C (commit 8257a3b); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P21 (commit 86e5a45); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -226,71 +228,71 @@ are the centres of the pin shapes in the block's coordinates.
      - ``scan_in[0]`` to ``scan_in[11]``
      - input
      - Metal4
-     - 2078.40 to 2094.24
+     - 2090.40 to 2106.24
      - 1.44
-     - 1061.68
+     - 1065.46
      - 0.20 x 1.00
    * - north
      - ``test_mode``
      - input
      - Metal4
-     - 2095.68
+     - 2107.68
      - 
-     - 1061.68
+     - 1065.46
      - 0.20 x 1.00
    * - north
      - ``scan_en``
      - input
      - Metal4
-     - 2097.12
+     - 2109.12
      - 
-     - 1061.68
+     - 1065.46
      - 0.20 x 1.00
    * - north
      - ``clk``
      - input
      - Metal4
-     - 2098.56
+     - 2110.56
      - 
-     - 1061.68
+     - 1065.46
      - 0.20 x 1.00
    * - north
      - ``rst_n``
      - input
      - Metal4
-     - 2100.00
+     - 2112.00
      - 
-     - 1061.68
+     - 1065.46
      - 0.20 x 1.00
    * - north
      - ``in_valid``
      - input
      - Metal4
-     - 2101.44
+     - 2113.44
      - 
-     - 1061.68
+     - 1065.46
      - 0.20 x 1.00
    * - north
      - ``in_ready``
      - output
      - Metal4
-     - 2102.88
+     - 2114.88
      - 
-     - 1061.68
+     - 1065.46
      - 0.20 x 1.00
    * - north
      - ``in_data[0]`` to ``in_data[39]``
      - input
      - Metal4
-     - 2104.32 to 2160.48
+     - 2116.32 to 2172.48
      - 1.44
-     - 1061.68
+     - 1065.46
      - 0.20 x 1.00
    * - south
      - ``out_valid``
      - output
      - Metal4
-     - 2075.52
+     - 2087.52
      - 
      - 0.50
      - 0.20 x 1.00
@@ -298,7 +300,7 @@ are the centres of the pin shapes in the block's coordinates.
      - ``out_ready``
      - input
      - Metal4
-     - 2076.96
+     - 2088.96
      - 
      - 0.50
      - 0.20 x 1.00
@@ -306,7 +308,7 @@ are the centres of the pin shapes in the block's coordinates.
      - ``out_data[0]`` to ``out_data[47]``
      - output
      - Metal4
-     - 2078.40 to 2146.08
+     - 2090.40 to 2158.08
      - 1.44
      - 0.50
      - 0.20 x 1.00
@@ -314,7 +316,7 @@ are the centres of the pin shapes in the block's coordinates.
      - ``scan_out[0]`` to ``scan_out[11]``
      - output
      - Metal4
-     - 2147.52 to 2163.36
+     - 2159.52 to 2175.36
      - 1.44
      - 0.50
      - 0.20 x 1.00
@@ -333,7 +335,7 @@ of the tiles and the Metal5 straps over the SRAMs. The short pieces in the
 table feed the Metal1 rails beside the SRAMs through via stacks.
 
 .. begin generated supplies
-.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P18C (commit 8257a3b); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P21 (commit 86e5a45); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -350,11 +352,11 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
    * - ``VDD``
      - TopMetal1
      - upright, full height
-     - 53
+     - 54
      - 4.00
-     - 69.12 to 4162.56
+     - 69.12 to 4241.28
      - 78.72
-     - 11.12 to 1051.47
+     - 11.12 to 1054.84
      - every place of the pitch filled
    * - ``VDD``
      - TopMetal1
@@ -396,55 +398,10 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - TopMetal1
      - upright, short
      - 1
-     - 4.00
-     - 1818.76
+     - 1.64
+     - 1833.60
      - 
-     - 921.69 to 1051.47
-     - 
-   * - ``VDD``
-     - TopMetal1
-     - upright, short
-     - 1
-     - 4.00
-     - 2412.44
-     - 
-     - 921.69 to 1051.47
-     - 
-   * - ``VDD``
-     - TopMetal1
-     - upright, short
-     - 1
-     - 4.00
-     - 3091.40
-     - 
-     - 11.12 to 136.71
-     - 
-   * - ``VDD``
-     - TopMetal1
-     - upright, short
-     - 1
-     - 4.00
-     - 3091.40
-     - 
-     - 218.61 to 348.39
-     - 
-   * - ``VDD``
-     - TopMetal1
-     - upright, short
-     - 1
-     - 4.00
-     - 3091.40
-     - 
-     - 354.69 to 484.47
-     - 
-   * - ``VDD``
-     - TopMetal1
-     - upright, short
-     - 1
-     - 4.00
-     - 3091.40
-     - 
-     - 566.37 to 696.15
+     - 929.25 to 1054.84
      - 
    * - ``VSS``
      - TopMetal1
@@ -453,25 +410,52 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - 4.00
      - 29.76 to 4201.92
      - 78.72
-     - 10.71 to 1051.06
+     - 10.71 to 1055.25
      - every place of the pitch filled
    * - ``VSS``
      - TopMetal1
      - upright, short
      - 1
-     - 4.00
-     - 1825.32
+     - 2.00
+     - 2422.28
      - 
-     - 922.10 to 1051.06
+     - 925.47 to 1055.25
      - 
    * - ``VSS``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 2419.00
+     - 3120.92
      - 
-     - 922.10 to 1051.06
+     - 10.71 to 132.93
+     - 
+   * - ``VSS``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 3120.92
+     - 
+     - 214.83 to 344.61
+     - 
+   * - ``VSS``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 3120.92
+     - 
+     - 358.47 to 488.25
+     - 
+   * - ``VSS``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 3120.92
+     - 
+     - 570.15 to 699.93
      - 
 
 .. end generated supplies
@@ -481,9 +465,9 @@ these pins, joined to them by TopVia2 at each crossing. In OpenROAD this is a
 macro grid for ``pi0_veto`` with ``add_pdn_connect`` between TopMetal1 and
 TopMetal2 and no stripes of its own. Every full-height strap must be crossed
 at least once. The short pieces should be crossed too, because the drop below
-assumed every pin shape fed. In run P18R, sign-off fed the grid at the
+assumed every pin shape fed. In run P21R, sign-off fed the grid at the
 TopMetal1 pin shapes with ideal supplies and found a static drop of 0.114% on
-``VDD`` and 0.104% on ``VSS`` at 116.2 mW, against the specification's 2.0%.
+``VDD`` and 0.113% on ``VSS`` at 115.2 mW, against the specification's 2.0%.
 The chip's grid adds its own drop to these figures.
 
 
@@ -494,7 +478,7 @@ The obstructions cover Metal1 to TopMetal1 over the outline, except two
 columns at the east and west edges that are free on every layer.
 
 .. begin generated obstructions
-.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P18C (commit 8257a3b); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P21 (commit 86e5a45); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -504,22 +488,22 @@ columns at the east and west edges that are free on every layer.
      - Upper right (um)
    * - Metal1
      - 10.08, 0.00
-     - 4228.32, 1062.18
+     - 4252.80, 1065.96
    * - Metal2
      - 10.08, 0.00
-     - 4228.32, 1062.18
+     - 4252.80, 1065.96
    * - Metal3
      - 10.08, 0.00
-     - 4228.32, 1062.18
+     - 4252.80, 1065.96
    * - Metal4
      - 10.08, 0.00
-     - 4228.32, 1062.18
+     - 4252.80, 1065.96
    * - Metal5
      - 10.08, 0.00
-     - 4228.32, 1062.18
+     - 4252.80, 1065.96
    * - TopMetal1
      - 10.08, 0.00
-     - 4228.32, 1062.18
+     - 4252.80, 1065.96
 
 TopMetal2 carries no obstruction and no pin.
 
@@ -536,7 +520,7 @@ TopMetal2
 =========
 
 The block draws no shape on TopMetal2 or TopVia2 (``check-topmetal2`` on the
-GDS of run P18C, tile and top). TopMetal2 over the whole outline is left to the
+GDS of run P18C for the tile and of run P21 for the top). TopMetal2 over the whole outline is left to the
 chip's grid and routing.
 
 
@@ -553,7 +537,7 @@ arrivals the port budgets count from. The last column gives the clock-tree
 arcs of the Liberty view, written from that corner's extraction.
 
 .. begin generated clock
-.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of the build of run P18C (commit 8257a3b); edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of the build of run P21 (commit 86e5a45); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -568,35 +552,35 @@ arcs of the Liberty view, written from that corner's extraction.
      - Liberty view, min / max tree (ns)
    * - slow_1p08V_125C
      - max
-     - 2.902
-     - 3.080 / 2.725
-     - 2.505 to 3.181 (4642)
-     - 2.083 to 2.530 (12)
-     - 1.035 to 1.648 (4)
-     - 1.089 / 3.029
+     - 2.920
+     - 3.096 / 2.744
+     - 2.555 to 3.317 (4642)
+     - 2.095 to 2.500 (12)
+     - 1.023 to 1.690 (4)
+     - 1.076 / 3.159
    * - typ_1p20V_25C
      - nominal
-     - 1.841
-     - 1.964 / 1.719
-     - 1.586 to 2.028 (4642)
-     - 1.313 to 1.621 (12)
-     - 0.676 to 1.073 (4)
-     - 0.712 / 1.932
+     - 1.853
+     - 1.970 / 1.737
+     - 1.612 to 2.123 (4642)
+     - 1.320 to 1.576 (12)
+     - 0.668 to 1.095 (4)
+     - 0.703 / 2.022
    * - fast_1p32V_m40C
      - min
-     - 1.266
-     - 1.352 / 1.181
-     - 1.085 to 1.401 (4642)
-     - 0.898 to 1.126 (12)
-     - 0.474 to 0.759 (4)
-     - 0.499 / 1.335
+     - 1.274
+     - 1.361 / 1.187
+     - 1.103 to 1.474 (4642)
+     - 0.902 to 1.079 (12)
+     - 0.468 to 0.772 (4)
+     - 0.492 / 1.403
 
-The reference register of the ``func`` budgets is ``u_collector.g_queue[2].entry[29]$_DFF_P_/CLK`` at the slow corner.
+The reference register of the ``func`` budgets is ``u_collector.g_sector[0].pair[3]$_SDFFE_PN0P_/CLK`` at the slow corner.
 
 .. end generated clock
 
-Sign-off in run P18R measured a mean arrival of 2.903 ns at slow, 1.843 ns
-at typical and 1.268 ns at fast on its own extraction. The constraints assume
+Sign-off in run P21R measured a mean arrival of 2.922 ns at slow, 1.855 ns
+at typical and 1.275 ns at fast on its own extraction. The constraints assume
 a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and a
 ``sg13g2_buf_4`` driving ``clk``.
 
@@ -729,7 +713,7 @@ to 11 through the top's own flops. Every ``scan_in`` pin is on the north edge
 and every ``scan_out`` pin on the south edge.
 
 .. begin generated scan
-.. written by scripts/integration_tables.py from the scan-chain reports of both levels of the build of run P18C (commit 8257a3b); edit the script, not the table
+.. written by scripts/integration_tables.py from the scan-chain reports of both levels of the build of run P21 (commit 86e5a45); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -805,7 +789,7 @@ and every ``scan_out`` pin on the south edge.
 In ``shift`` both ``test_mode`` and ``scan_en`` are held at 1 and ``clk`` is
 the shift clock at 40 ns. ``test_mode`` opens every clock gate through its
 test enable and hands ``rst_n`` to every register. In operation both are held
-at 0. The shift simulation of run P18C (``check-top-scan``) shifted all twelve
+at 0. The shift simulation of run P21 (``check-top-scan``) shifted all twelve
 chains through the final netlists.
 
 
@@ -818,7 +802,7 @@ reaches a pin of the block. The table gives the ties as they stand in the
 hand-off netlist.
 
 .. begin generated ties
-.. written by scripts/integration_tables.py from the top's hand-off netlist of the build of run P18C (commit 8257a3b); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off netlist of the build of run P21 (commit 86e5a45); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -878,7 +862,7 @@ clock gates. All four tile instances use one tile view, so one figure covers
 all four.
 
 .. begin generated register_file
-.. written by scripts/integration_tables.py from the tile's register-file report of the build of run P18C (commit 8257a3b); edit the script, not the table
+.. written by scripts/integration_tables.py from the tile's register-file report of the build of run P21 (commit 86e5a45); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -908,7 +892,7 @@ Register-file flops behind clock gates: 624 of 624 (100.0%, PASS).
 Power
 =====
 
-Sign-off in run P18R gave 116.2 mW at the typical corner. The activity came
+Sign-off in run P21R gave 115.2 mW at the typical corner. The activity came
 from the bench's ``workload`` run (``+test=workload +seed=1``, 30.6 us) on the
 final netlist at 7.5 ns, simulated without cell delays, so glitch power is
 left out. Each tile counted with the 13.96 mW of its own sign-off (P18C).
@@ -968,8 +952,8 @@ Known weaknesses
        and 198 after 256
    * - DR-12 SRAM clock tap (open)
      - the slow corner
-     - the SRAM clock pins are 0.546 to 0.729 ns ahead of the top's median
-       register arrival in run P18C, against the planned 0.8 ns, so 799
+     - the SRAM clock pins are 0.569 to 0.711 ns ahead of the top's median
+       register arrival in run P21, against the planned 0.8 ns, so 606
        delay cells on the SRAM inputs hold them
    * - hand-off SDC per corner
      - reading one file at another corner

@@ -528,6 +528,50 @@ standard-cell area of the level without macros and fill.
      - 0 (sign-off DRC)
      - 264,325 (sign-off)
      - about 8 min (3 jobs)
+   * - P19
+     - ``pi0_veto``
+     - 40fd5a4, the top in a copy of P18's build (tile, top synthesis reused; the top from its floorplan)
+     - routed ECO, GDS and views on the outline for P18's growth
+     - +0.028 placement; -2.849 route stage after repair on global routes; -0.389 final; +0.086 routed ECO
+     - 0 placement; -56.6 route stage; -10.2 final; 0 routed ECO
+     - +0.100 tree, +0.035 final, +0.037 routed ECO (fast)
+     - 0 (route stage, 9 extra rounds)
+     - 0 (router)
+     - 613,108 (51.6%)
+     - route 1,840 s, final 2,117 s, routed ECO 730 s
+   * - P19R
+     - ``pi0_veto``
+     - 40fd5a4, P19's build, ``signoff run --record``
+     - signoff FAIL on electrical alone (28 passed): 9 pins over their slew limit (worst 3.139 ns against 2.507 ns), 1 over its load limit (311.3 fF against 300 fF)
+     - slack items pass
+     -
+     - slack items pass
+     -
+     - 0 (sign-off DRC)
+     -
+     - about 25 min (8 jobs)
+   * - P20
+     - ``pi0_veto``
+     - 40fd5a4 with a trial buffering of slow drivers on the route stage's global routes, P19's tree
+     - route stage's detailed route, then stopped, since P19's routed ECO had closed setup; the trial is not in the flow
+     - -1.587 on global routes after 28 drivers were buffered, -0.254 after repair (P19: -4.205 and -2.849)
+     - -1.3 after repair
+     - +0.043 (fast)
+     - 0
+     -
+     -
+     - about 15 min
+   * - P21
+     - ``pi0_veto``
+     - 86e5a45, P19's build with the routed ECO's slew and load margins; the routed ECO and what follows it rebuilt
+     - routed ECO, GDS and views
+     - +0.081 routed ECO
+     - 0
+     - +0.037 routed ECO (fast)
+     - 0 (route stage)
+     - 0 (router)
+     - 613,224 (51.6%)
+     - routed ECO about 12 min
    * - B1
      - bench
      - cae67b6, then 06ebb72
@@ -543,12 +587,13 @@ standard-cell area of the level without macros and fill.
 Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
 ``top_outline_52.rst``, ``clock_tree.rst``,
 ``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst`` and
-``top_eco.rst``. The pictures are ``pair_tile_route.png`` and ``pi0_veto_route.png`` (both
-from P18C's build, routed), written by the flow's GDS step,
+``top_eco.rst``. The pictures are ``pair_tile_route.png`` (P18C's build)
+and ``pi0_veto_route.png`` (P21's build), both routed and written by the
+flow's GDS step,
 ``pi0_veto_p8_route_stage.png`` (P8's routed route-stage database, before
 its ECO stage, written by ``scripts/stage_picture.py`` from a DEF of
 ``6_route.odb``),
 ``pi0_veto_cts.png`` (P4 after the clock tree, written by
 ``scripts/stage_picture.py`` from the stage's DEF) and ``pi0_veto_place.png``
-(P18's placed top on the new outline, from a DEF of ``4_place.odb`` without
-its supply wiring, by ``scripts/stage_picture.py``).
+(P19's placed top on the outline for P18's growth, from a DEF of
+``4_place.odb`` without its supply wiring, by ``scripts/stage_picture.py``).

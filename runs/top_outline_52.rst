@@ -213,3 +213,78 @@ pending, and the next outline takes P18's growth of 1.236.
    * - Hold cells, on SRAM inputs
      - 1,336, 612
      - 1,727, 799
+
+Outline for P18's growth
+========================
+
+The outline was sized again with P18's growth over synthesis: 1.0272
+placed and 1.2362 routed (513,876 um2 and 618,416 um2 from 500,266 um2). The
+core grew to 4242.72 x 1043.28 um (die 4262.88 x 1065.96 um, 4,544,060 um2,
+within the goal of 4,600,000 um2), one row taller, so the tile channel is
+22.68 um. On the first try the grid stage stopped on 80 PDN-0110 warnings:
+two TopMetal1 straps lay over the Metal1 rail ends beside ``u_feeder.u_theta``
+and the east bank column with less than a via's width of rail beneath them.
+The floorplan now moves each SRAM by whole sites, the least distance away
+from its neighbour or tile, until both its rail ends lie at least 0.5 um
+clear of every strap: ``u_theta`` and ``u_gain0`` 4.80 um east, the east
+banks 1.44 um west (40fd5a4).
+
+Run P19 took the top from its floorplan through the routed ECO in a copy of
+P18's build, whose tile and top synthesis have the same keys. Its routed ECO
+closed setup, but sign-off (P19R) failed it on slew and load: eight pins of
+four ``sg13g2_o21ai_1`` nets at 3.0 to 3.1 ns against 2.507 ns, a hold
+buffer's SRAM data pin at 0.79 ns against 0.595 ns, and one list register's
+output at 311 fF against 300 fF after the ECO's route had moved its wire from
+292 fF. The flow's own extraction showed the same pins. The routed ECO had
+repaired loads only, with no margin, and slews not at all. It now treats a
+driver whose net is over 90% of a slew or load limit as over it (86e5a45),
+and run P21 rebuilt the routed ECO on P19's final database with that step: 11
+drivers sized up and 10 buffered, setup +0.081 ns and hold +0.037 ns (fast) in
+the flow.
+
+P19's route stage read -2.849 ns after repair on global routes, against P18's
+-0.430 ns. Its worst paths ran from ``u_collector.arrived[96]`` through a
+``sg13g2_o21ai_1`` at (1262, 514) that drove 0.259 pF to a
+``sg13g2_a22oi_1`` at (1261, 196), in the bank channels of sectors 0 and 1:
+the wire runs round the bank pair between them. 1,248 of the 2,155 gates
+whose loads lie only in the fan-in of the collector's queue stand inside the
+bank columns (P18: 1,216 of 2,144). Neither cell has a larger drive, and
+timing repair neither sized nor buffered them. Trial P20 gave such drivers a
+buffer at their pin on the route stage's global routes ahead of timing repair
+(28 drivers) and read -0.254 ns after repair; it was stopped there, since
+P19's final stage (-0.389 ns) and routed ECO recovered setup, and the change
+is not in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P18C
+     - P19 / P21
+   * - Die (um), area (um2)
+     - 4238.40 x 1062.18, 4,501,944
+     - 4262.88 x 1065.96, 4,544,060
+   * - Placement, WNS (ns)
+     - -0.255
+     - +0.028
+   * - Global route overflow, extra rounds
+     - 0
+     - 0, 9
+   * - Route stage after repair on global routes (ns)
+     - -0.430
+     - -2.849
+   * - Final stage, setup / hold (ns)
+     - -1.118 / +0.066
+     - -0.389 / +0.035
+   * - Routed ECO, setup / hold (ns)
+     - +0.069 / +0.067
+     - +0.081 / +0.037
+   * - Routed top cells (um2), utilization
+     - 618,416, 53.5%
+     - 613,224, 51.6%
+   * - Hold cells, on SRAM inputs
+     - 1,727, 799 (13,047 um2)
+     - 1,580, 606 (9,896 um2)
+   * - SRAM clock pins ahead of the top's median at slow (ns)
+     - 0.546 to 0.729
+     - 0.569 to 0.711

@@ -12,48 +12,45 @@ the collector.
 <img src="runs/pair_tile_route.png" alt="routed pair_tile" width="300">
 <img src="runs/pi0_veto_route.png" alt="routed pi0_veto" width="600">
 
-The routed `pair_tile` (1109.76 x 510.30 um) and the routed top (4238.40 x
-1062.18 um, the tiles filling the two end columns of the SRAM spine), both
-from the GDS of run P18C.
+The routed `pair_tile` (1109.76 x 510.30 um, GDS of run P18C) and the routed
+top (4262.88 x 1065.96 um, the tiles filling the two end columns of the SRAM
+spine, GDS of run P21).
+
+## Release 1.0
+
+Release 1.0 is not made yet. The release candidate is commit 86e5a45 and the
+commits of records and documents after it; its release run, `make signoff`
+from a clean checkout beside the project's folder (so that the lock is
+compared), has not run. `signoff run --release` passes at the tile (28 checks,
+on P17's tile build); at the top its result on P21's build is given below
+when it has run. Rows `clean_signoff_run` and `release_run` in
+[signoff/pending](signoff/pending) stand until then.
 
 ## Status
 
-The figures below come from commit 8257a3b: run P18 (`make signoff` from a
-fresh clone of 106dc81) built both levels, and run P18C (`make signoff` again
-in P18's build at 8257a3b) rebuilt the top's routed ECO and everything after
-it and judged both levels; the runs named in the table judged them too.
-Later commits change records, documents and one fault case only. Runs are described in
-[runs/README.rst](runs/README.rst) and the outline's rework in
-[runs/top_outline_52.rst](runs/top_outline_52.rst). The RTL is frozen at
-commit 6671655 (the specification, section RTL freeze).
-
-Both levels are signed off on the new outlines. Run P18 is `make signoff` from
-a fresh clone of 106dc81. Its top missed setup after the routed ECO (-1.001
-ns), and the run stopped at the top's routed utilization check, which missed
-its window. Run
-P18C is `make signoff` again in P18's build after the routed ECO learned to
-buffer drivers at their largest drive (8257a3b): make rebuilt only the routed
-ECO and what follows it. In P18C the tile ends `SIGNOFF PASS` (28 checks,
-record compared) and the top `SIGNOFF OPEN` with 29 checks passed and only its
-record open, since the record still held P14's figures. `signoff run --record`
-on that build in the project's own folder (P18R) then ended `SIGNOFF PASS
-pi0_veto` with 30 checks and wrote the top's figures to
-[runs/signoff.csv](runs/signoff.csv). The same sign-off without `--record`
-(P18V) then ended `SIGNOFF PASS pi0_veto` with 31 checks passed, the record
-and the lock compared, and the tile's (T18V) `SIGNOFF PASS pair_tile` with 29.
-In P18C the clock-tree check's fault case stopped the run at its end: its
-damage left the tile within its limit on this tree, and the damage was
-strengthened and run again in the same build (311d66a), failing as it should.
-The one target that is missed is the top's utilization, 53.5% against 52%
-within a point (pending, below). The release bars (`signoff run --release`)
-pass at the tile (its build in run P17's clone, 28 checks) and were not run at
-the top, where open items remain.
+The figures below come from commit 86e5a45. The top was closed on its
+outline for P18's growth in two runs on a copy of P18's build, whose tile and
+top synthesis have the same stage keys as a clean build: run P19 took the top
+from its floorplan through the routed ECO (40fd5a4), and run P21 rebuilt the
+routed ECO on P19's final database with the ECO's slew and load margins
+(86e5a45). Run P21R, `signoff run --record` on P21's build, ended `SIGNOFF
+PASS pi0_veto` with 29 checks and wrote the top's figures to
+[runs/signoff.csv](runs/signoff.csv); lock, frozen views, faults and record
+were not applicable there, since that build lies outside the project's folder.
+The project's own top-level checks ran on P21's build, as `make signoff` runs
+them, and passed with their fault cases. The tile is P18's, unchanged since
+(its GDS has the same SHA-256 in P16, P17 and P18C), signed off in P18C
+(`SIGNOFF PASS`, 28 checks) and T18V (29 checks, lock and record compared).
+No single `make signoff` from a clean checkout has yet built both levels on
+these outlines. Runs are described in [runs/README.rst](runs/README.rst) and
+the outline's rework in [runs/top_outline_52.rst](runs/top_outline_52.rst).
+The RTL is frozen at commit 6671655 (the specification, section RTL freeze).
 
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Window period | at most 72 cycles | 72 | bench `workload`; P18R (signoff) |
-| Window latency | at most 160 cycles, under the interface's condition | 150 (`workload`); case `long_window` prints 217 and 342 cycles after one-sector windows of 131 and 256 clusters, outside the condition (design review CR-3, open) | P18R (signoff); bench commit ec26816 |
-| Coverage | lines and branches at least 90% | top bench lines 100%, branches 99.2%; tile 100% and 100% | P18R, P18C (signoff) |
+| Window period | at most 72 cycles | 72 | bench `workload`; P21R (signoff) |
+| Window latency | at most 160 cycles, under the interface's condition | 150 (`workload`); case `long_window` prints 217 and 342 cycles after one-sector windows of 131 and 256 clusters, outside the condition (design review CR-3, open) | P21R (signoff); bench commit ec26816 |
+| Coverage | lines and branches at least 90% | top bench lines 100%, branches 99.2%; tile 100% and 100% | P21R, P18C (signoff) |
 | Tile setup, slow corner | WNS >= 0 | +0.889 ns (signoff, max RC) | P18C (also P17) |
 | Tile hold, every corner | >= 0 | +0.084 ns (signoff, fast) | P18C |
 | Register-file read slack (tile) | >= 0 | +2.438 ns slow, +4.303 ns typical, +5.369 ns fast, each on its corner's extraction; one figure covers the four instances, which share the tile's view | P18C (`tile-targets-corners`) |
@@ -61,44 +58,41 @@ the top, where open items remain.
 | Tile utilization | 50% within a point | 49.7% (264,325 um2 of routed cells over 531,311 um2 of rows) | P18C (`check-floorplan-routed`) |
 | Tile outline | die area at most 566,400 um2 | 1109.76 x 510.30 um, 566,311 um2 | P18C (signoff goal) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record compared | P18C in its clone; T18V in the project's own folder (29 checks, lock and record compared); [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
-| Top setup, slow corner | WNS >= 0 | +0.217 ns (signoff, max RC, func), TNS 0; the flow's report of the routed ECO +0.069 ns | P18R; P18C |
-| Top hold, every corner | >= 0 | +0.093 ns at fast (signoff, func and shift), +0.142 ns typical, +0.211 ns slow | P18R |
-| Top slew, load and fanout | Liberty and SDC limits | pass at every corner (worst slew 2.488 ns against 2.507 ns at slow) | P18R |
-| Top clock-pin slew | 150 ps at typical | 69.6 ps | P18R |
-| Top DRC, LVS, routing, antennas | clean | pass (DRC without the density rules, tiles and SRAMs as black boxes) | P18R |
-| Top function after layout | gatesim, equivalence, RTL check | pass | P18R |
-| Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 116.2 mW at typical on the workload; top 0.114% (VDD), tile 0.086% (VSS) | P18R, P18C |
-| Current density, each supply net | DC limits of the technology LEF | top worst 0.317 of the limit (VSS Metal1), tile 0.203 (VDD Metal1) | P18C (`check-current-density`) |
-| Scan shift, every chain | all chains shift | tile 2 of 2 chains (689 and 690 bits); top 12 of 12 chains through the four tiles; each check fails a cut chain | P18C (`check-tile-scan`, `check-top-scan`) |
-| Four-state reset | no control output unknown after reset | pass | P18C (`check-reset-four-state`) |
-| TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | P18C (`check-topmetal2`) |
-| Flat timing across the hierarchy | setup and hold >= 0 in func and shift at every corner | func: setup +0.069, +1.908 and +2.564 ns, hold +0.195, +0.125 and +0.067 ns at slow, typical and fast; shift: setup at least +24.6 ns, hold +0.195, +0.124 and +0.067 ns; each check fails a bad input | P18C (`check-flat-timing`) |
-| Clock tree across the hierarchy | the specification's skew, tile and SRAM limits at every corner | pass in func and shift at every corner; at slow the top's registers 2.815 to 3.181 ns (skew 0.366 ns against 1.06 ns), each tile's registers 0.275 ns of skew with their medians 0.198 to 0.675 ns ahead of the top's, the SRAM pins 0.546 to 0.729 ns ahead; the fault case fails a tile loaded with 4 pF | P18C (`check-clock-tree`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record written (P18R); SIGNOFF PASS, 31 checks, record and lock compared (P18V); OPEN on the record alone in P18C, before it was written | P18R, P18C, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
-| Top utilization | 52% within a point | 53.5% (618,416 um2 of routed cells over 1,155,810 um2 of free rows); missed, pending | P18C (`check-floorplan-routed`) |
-| Top outline | 4:1 strip, die area at most 4,600,000 um2 | 4238.40 x 1062.18 um (3.99:1), 4,501,944 um2 | P18 (floorplan), P18R (signoff goal) |
-| Channels between tiles | at most 30 um | 18.90 um | P18C (`check-floorplan-routed`) |
+| Top setup, slow corner | WNS >= 0 | +0.217 ns (signoff, max RC, func), TNS 0; the flow's report of the routed ECO +0.081 ns | P21R; P21 |
+| Top hold, every corner | >= 0 | +0.059 ns at fast (signoff, func and shift), +0.109 ns typical, +0.188 ns slow | P21R |
+| Top slew, load and fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew an SRAM address pin at 0.381 ns against 0.595 ns at slow | P21R |
+| Top clock-pin slew | 150 ps at typical | 77.4 ps | P21R |
+| Top DRC, LVS, routing, antennas | clean | pass (DRC without the density rules, tiles and SRAMs as black boxes, the tile's own sign-off read) | P21R |
+| Top function after layout | gatesim, equivalence, RTL check | pass | P21R |
+| Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.2 mW at typical on the workload; top 0.114% (VDD), tile 0.086% (VSS) | P21R, P18C |
+| Current density, each supply net | DC limits of the technology LEF | top worst 0.354 of the limit (VDD Metal1), tile 0.203 (VDD Metal1) | P21, P18C (`check-current-density`) |
+| Scan shift, every chain | all chains shift | tile 2 of 2 chains (689 and 690 bits); top 12 of 12 chains through the four tiles; each check fails a cut chain | P18C (tile), P21 (`check-tile-scan`, `check-top-scan`) |
+| Four-state reset | no control output unknown after reset | pass | P21 (`check-reset-four-state`) |
+| TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | P18C, P21 (`check-topmetal2`) |
+| Flat timing across the hierarchy | setup and hold >= 0 in func and shift at every corner | func: setup +0.081, +1.990 and +2.620 ns, hold +0.237, +0.137 and +0.070 ns at slow, typical and fast; shift: setup at least +25.2 ns, hold +0.238, +0.137 and +0.070 ns; each check fails a bad input | P21 (`check-flat-timing`) |
+| Clock tree across the hierarchy | the specification's skew, tile and SRAM limits at every corner | pass in func and shift at every corner; at slow the top's registers 2.880 to 3.317 ns (skew 0.437 ns against 1.06 ns), each tile's registers 0.275 ns of skew with their medians 0.175 to 0.683 ns ahead of the top's, the SRAM pins 0.569 to 0.711 ns ahead; the fault case fails a tile loaded with 4 pF | P21 (`check-clock-tree`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record written; lock and record not compared in that folder | P21R, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
+| Top utilization | 52% within a point | 51.6% (613,224 um2 of routed cells over 1,188,905 um2 of free rows) | P21 (`check-floorplan-routed`) |
+| Top outline | 4:1 strip, die area at most 4,600,000 um2 | 4262.88 x 1065.96 um (4.00:1), 4,544,060 um2 | P19 (floorplan), P21R (signoff goal) |
+| Channels between tiles | at most 30 um | 22.68 um | P21 (`check-floorplan-routed`) |
 
 What is closed: the specification, interface reference, design review and
 integration reference; the reference model; the RTL of both levels, frozen;
 the twelve-run self-checking bench with coverage and mutants; constraints by
 level and mode; both levels on their new outlines (the tile 135 rows tall so
-that two tiles fill a column, the top sized for its routed cells at 52%)
-through GDS to `SIGNOFF PASS`, with no router or DRC violation, setup, hold,
-load, slew and fanout met at every corner, function after layout, power, IR
-drop, clock tree, current density, TopMetal2, scan shift through all twelve
-chains and the four-state reset all passing; the project's own checks, each
-with a failing case; `make handoff`, which writes every view from each
-level's last database with a SHA-256 manifest.
+that two tiles fill a column, the top sized for P18's routed growth at 52%
+and routed at 51.6%) through GDS to `SIGNOFF PASS`, with no router or DRC
+violation, setup, hold, load, slew and fanout met at every corner, function
+after layout, power, IR drop, clock tree, current density, TopMetal2, scan
+shift through all twelve chains and the four-state reset all passing; the
+project's own checks, each with a failing case; `make handoff`, which writes
+every view from each level's last database with a SHA-256 manifest.
 
 What is open, each also in [signoff/pending](signoff/pending):
 
-- The top's utilization: 53.5% of its free rows in P18C against 52% within a
-  point. The outline was sized for P14's routed growth over synthesis
-  (1.2018); P18 grew 1.236, about 11,000 um2 of it from the hold margin of
-  0.10 ns that the tile's corner-extracted views needed (trial F1 at 0.05 ns:
-  52.6%). The next outline takes P18's growth, which keeps the die within its
-  goal.
+- No single `make signoff` from a clean checkout has ended with both levels
+  signed off on these outlines (row `clean_signoff_run`), and release 1.0 is
+  not made (row `release_run`): the release run is the next step.
 - Collector faults CR-2 (a backlog kept while every window fills one sector)
   and CR-3 (a period slip after a one-sector window of more than 130
   clusters), from the design review. Both stay open for release 1.0 under the
@@ -106,48 +100,49 @@ What is open, each also in [signoff/pending](signoff/pending):
   `long_window`, which checks its records and prints its timing without
   holding it to the limits: a period of 73 cycles after a 131-cluster window
   and of 198 after one of 256 (commit ec26816).
-- The SRAM clock tap of design review DR-12: the plan puts the SRAM clock pins about 0.8 ns ahead of the register leaves at slow. In P18C they are 0.546 to 0.729 ns ahead of the top's median (3.076 ns), measured by `check-clock-tree`, and hold repair put 799 delay cells (13,047 um2) on the SRAM inputs, of 1,727 in the top, against the 1,200 to 2,000 that the tap was to avoid. Input hold is met (`signoff` +0.093 ns at fast).
-
-- No single `make signoff` from a clean checkout has ended with both levels
-  signed off on the new outlines: P18 stopped at the top's utilization, and
-  P18C continued in P18's build (row `clean_signoff_run`).
-- Release 1.0 is not made. Its release run, `make signoff` from a clean
-  checkout of the release commit, has not run, and `signoff run --release`
-  has not run at the top (row `release_run`).
+- The SRAM clock tap of design review DR-12: the plan puts the SRAM clock
+  pins about 0.8 ns ahead of the register leaves at slow. In P21 they are
+  0.569 to 0.711 ns ahead of the top's median (3.069 ns), measured by
+  `check-clock-tree`, and hold repair put 606 delay cells (9,896 um2) on the
+  SRAM inputs, of 1,580 in the top, against the 1,200 to 2,000 that the tap
+  was to avoid. Input hold is met (`signoff` +0.059 ns at fast).
 - The SRAM power intent of the specification has no check, and mutants 7
   and 107 survive (row `bank_enable_power_intent`); mutant 105 survives the
-  new reset case (row `reset_issue_last`).
+  reset case (row `reset_issue_last`).
 
-Full size: the top holds the four tiles and the twelve SRAMs and 34,940
-placed cells of its own (P18C's routed ECO, fill excluded), each tile 20,510,
-116,980 over both levels, in modes `func` and `shift` at the slow, typical and
+Full size: the top holds the four tiles and the twelve SRAMs and 34,644
+placed cells of its own (P21's routed ECO, fill excluded), each tile 20,510,
+116,684 over both levels, in modes `func` and `shift` at the slow, typical and
 fast corners. The full sign-off reports are built in `build/signoff/LEVEL/`
 (`report.json` and each tool's log) and the flow's in `build/LEVEL/reports/`;
-[runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) (P18V) and
+[runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) (P21R) and
 [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) (T18V) are their
 excerpts.
 
 Noticed and left as they are:
 
-- Run P18C is a second `make signoff` in P18's build rather than a run from
-  a clean checkout. It kept the top's stages up to the final stage and redid
-  the routed ECO, the GDS, the views and the checks. The tile's final stage
-  ran again there with the same result (the tile's GDS has the same SHA-256
-  in P16, P17 and P18C).
+- P19 and P21 ran in a copy of P18's build rather than from a clean
+  checkout. P19 rebuilt the top from its floorplan; the tile and the top's
+  synthesis came from P18, whose keys they share.
 - Three mutants survive the top's mutants check (96.7% caught, 90% of control
-  mutants): 105, a reset of `u_tile3.u_scheduler.issue_last`, which the new
+  mutants): 105, a reset of `u_tile3.u_scheduler.issue_last`, which the
   case `reset_last_pair` puts into the cycle of the last issue, but the next
   reset edge clears the register while everything that reads it is still in
   reset, so nothing reaches a port; 7 and 107, a list bank's enable held high
-  in idle cycles. The specification now states the SRAM power intent, but
-  the bench may not read inside the design, so no check holds the enables.
+  in idle cycles. The specification states the SRAM power intent, but the
+  bench may not read inside the design, so no check holds the enables.
 - On the flow's extraction, the final report and the flat timing check read
-  less setup slack than `signoff` (P18C: routed ECO +0.069 ns, `signoff`
+  less setup slack than `signoff` (P21: routed ECO +0.081 ns, `signoff`
   +0.217 ns). The routed ECO's setup target of 0.05 ns counts on it.
-- The final stage reroutes every net, and its extraction read 1.1 ns less
-  setup than its own estimate on global routes in P18 (collector queue nets
-  driven by `sg13g2_o21ai_1`, which has no larger drive). The routed ECO now
-  buffers such drivers; the flow still depends on it.
+- About half of the gates that feed only the collector's queue (1,248 of
+  2,155 in P19) stand in the bank channels, next to the list registers that
+  they read, and nets between the two bank channels of one column run round
+  the bank pair. In P19 the route stage read -2.849 ns after its repair on
+  global routes (P18: -0.430 ns), since `sg13g2_o21ai_1` and
+  `sg13g2_a22oi_1` drivers with no larger drive drove 0.25 pF there; the
+  final stage and the routed ECO recovered it. Trial P20 buffered such
+  drivers on the route stage's global routes and read -0.254 ns; it is not
+  in the flow.
 - The log check takes RSZ-0062 and RSZ-0064 (setup and hold repair short of
   their margins) as harmless, so a stage with negative slack still passes it.
 - The four-state reset check judges `out_valid` and `flag_valid` only
@@ -157,7 +152,9 @@ Noticed and left as they are:
 - The ECO stage suppresses STA-1651 while it reads the routed parasitics
   back onto nets that its buffers have split.
 - The routed ECO's no-room branch (a grown cell with no room in its row
-  either way) has not run on a routed database.
+  either way) has not run on a routed database. Its slew and load margins of
+  10% are judged on the flow's extraction before the ECO's route, which moves
+  neighbouring wires too; nothing checks them again after that route.
 - Each hand-off SDC holds for its own corner only, since the budgets are
   written out against that corner's clock arrival.
 - The top's hand-off LEF carries no antenna figures, and its Metal4
@@ -166,15 +163,12 @@ Noticed and left as they are:
 - The clock-tree check's limits rest on hop and clock-to-output figures from
   a timing session of the kit's Liberty views that is not committed; the
   series buffers of the top's tree were looked at on P14 (runs/clock_tree.rst),
-  not again on P18C's tree.
+  not again on P21's tree.
 - The bench exempts case `long_window` from the timing limits by its name,
   and case `reset_last_pair` places its reset 76 idle cycles in, a figure
   measured once; a timing change of the RTL would move it without a failure.
 - `make integration-tables` is not part of `make handoff`, since it needs the
-  run's name; its tables were written from P18C's build.
-- The top's placement stage read -0.255 ns (P18) and its final stage -1.118 ns
-  before the routed ECO; the collector's queue logic spreads over the wider
-  spine at a density of 0.60.
+  run's name; its tables were written from P21's build.
 
 ## Tools
 
