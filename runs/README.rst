@@ -572,6 +572,28 @@ standard-cell area of the level without macros and fill.
      - 0 (router)
      - 613,224 (51.6%)
      - routed ECO about 12 min
+   * - P21R
+     - ``pi0_veto``
+     - 86e5a45, P21's build, ``signoff run --record`` (a first attempt ended ERROR in LVS, since the copied build held no tile sign-off; the tile's P18C report was copied in)
+     - signoff (PASS, 29 checks; record written; lock, frozen views and faults not applicable outside the project's folder)
+     - +0.217 signoff
+     - 0
+     - +0.059 signoff (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 613,224 (sign-off)
+     - about 27 min (12 jobs)
+   * - P21L
+     - ``pi0_veto``
+     - 5017fa5's record, P21's build, ``signoff run --release``
+     - release bars (PASS, 30 checks, record compared; lock not applicable)
+     - +0.217 signoff
+     - 0
+     - +0.059 signoff (fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 613,224 (sign-off)
+     - about 20 min (12 jobs)
    * - B1
      - bench
      - cae67b6, then 06ebb72

@@ -21,10 +21,12 @@ spine, GDS of run P21).
 Release 1.0 is not made yet. The release candidate is commit 86e5a45 and the
 commits of records and documents after it; its release run, `make signoff`
 from a clean checkout beside the project's folder (so that the lock is
-compared), has not run. `signoff run --release` passes at the tile (28 checks,
-on P17's tile build); at the top its result on P21's build is given below
-when it has run. Rows `clean_signoff_run` and `release_run` in
-[signoff/pending](signoff/pending) stand until then.
+compared), has not run. `signoff run --release` passes at both levels: at
+the tile with 28 checks on P17's tile build, and at the top with 30 checks
+(record compared, 17 of 17 figures) on P21's build (run P21L), where the lock
+was not applicable because that build lies outside the project's folder. Rows
+`clean_signoff_run` and `release_run` in [signoff/pending](signoff/pending)
+stand until the release run has passed.
 
 ## Status
 
