@@ -594,6 +594,17 @@ standard-cell area of the level without macros and fill.
      - 0 (sign-off DRC)
      - 613,224 (sign-off)
      - about 20 min (12 jobs)
+   * - A1
+     - ``pi0_veto``
+     - P21's GDS, the stricter antenna deck that ``scripts/antenna_strict.sh`` writes (the same text), run by hand with klayout; a diode counts only where the net reaches it below the checked layer
+     - one gate over: ``fanout2005`` (``sg13g2_buf_1``, input at 1818.30, 450.58 to 453.00 um), cumulative ratio 200.48 up to Metal3 (Metal2 198.37) against 200, and the same on each layer above; none other
+     -
+     -
+     -
+     -
+     - 1 gate at a ratio of 200.48
+     -
+     - 13 min (one thread)
    * - B1
      - bench
      - cae67b6, then 06ebb72

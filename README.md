@@ -151,6 +151,12 @@ Noticed and left as they are:
   through their values after reset.
 - Sign-off's DRC ran without the density rules, and its DRC and LVS treat
   the tiles and SRAMs as black boxes (the tile passes its own).
+- The kit's antenna deck, made stricter so that a diode counts only where the
+  net reaches it below the checked layer, found one gate over its limit on
+  P21's top GDS (run A1): the input of `fanout2005`, a `sg13g2_buf_1`, at a
+  cumulative ratio of 200.48 up to Metal3 against 200. Sign-off's antenna
+  check passes it. It was left, since the ratio lies within the 220 that the
+  sign-off tool's notes let stand, but nothing in the flow holds it.
 - The ECO stage suppresses STA-1651 while it reads the routed parasitics
   back onto nets that its buffers have split.
 - The routed ECO's no-room branch (a grown cell with no room in its row
