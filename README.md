@@ -37,8 +37,9 @@ from its floorplan through the routed ECO (40fd5a4), and run P21 rebuilt the
 routed ECO on P19's final database with the ECO's slew and load margins
 (86e5a45). Run P21R, `signoff run --record` on P21's build, ended `SIGNOFF
 PASS pi0_veto` with 29 checks and wrote the top's figures to
-[runs/signoff.csv](runs/signoff.csv); lock, frozen views, faults and record
-were not applicable there, since that build lies outside the project's folder.
+[runs/signoff.csv](runs/signoff.csv); the lock was not compared there, since
+that build lies outside the project's folder, and the record was written, not
+compared.
 The project's own top-level checks ran on P21's build, as `make signoff` runs
 them, and passed with their fault cases. The tile is P18's, unchanged since
 (its GDS has the same SHA-256 in P16, P17 and P18C), signed off in P18C
