@@ -594,6 +594,17 @@ standard-cell area of the level without macros and fill.
      - 0 (sign-off DRC)
      - 613,224 (sign-off)
      - about 20 min (12 jobs)
+   * - P22
+     - both
+     - 5017fa5, ``make signoff`` from a clean clone beside the project's folder
+     - tile SIGNOFF PASS (29 checks, lock and record compared); top through its views and sign-off, SIGNOFF PASS (31 checks, lock and record compared); stopped in the top's own checks that follow
+     - tile +0.889 signoff; top +0.217 signoff
+     - 0
+     - tile +0.084, top +0.059 signoff (fast)
+     - 0 (route stage)
+     - 0 (sign-off DRC)
+     - tile 264,325; top 613,224; the GDS of both equal to P18C's and P21's
+     - tile about 25 min with its sign-off; top route 1,879 s, final 2,466 s
    * - A1
      - ``pi0_veto``
      - P21's GDS, the stricter antenna deck that ``scripts/antenna_strict.sh`` writes (the same text), run by hand with klayout; a diode counts only where the net reaches it below the checked layer

@@ -44,8 +44,16 @@ The project's own top-level checks ran on P21's build, as `make signoff` runs
 them, and passed with their fault cases. The tile is P18's, unchanged since
 (its GDS has the same SHA-256 in P16, P17 and P18C), signed off in P18C
 (`SIGNOFF PASS`, 28 checks) and T18V (29 checks, lock and record compared).
-No single `make signoff` from a clean checkout has yet built both levels on
-these outlines. Runs are described in [runs/README.rst](runs/README.rst) and
+Run P22 is `make signoff` from a clean clone of 5017fa5 beside the project's
+folder, so that sign-off compared the lock, started late in the session. Its
+tile ended `SIGNOFF PASS pair_tile` (29 checks, lock and record compared) with
+the same GDS SHA-256 as P18C; its top rebuilt the same databases as P19 and
+P21 (identical placement, route and final databases, the final SPEF equal
+but for its date, the GDS SHA-256 equal to P21's) and ended `SIGNOFF PASS
+pi0_veto` with 31 checks, lock and record compared. P22 was stopped in the project's own
+checks that follow the top's sign-off, for the session's end; those checks
+passed on P21's build, whose GDS is the same. No `make signoff` has yet run
+to its end on these outlines. Runs are described in [runs/README.rst](runs/README.rst) and
 the outline's rework in [runs/top_outline_52.rst](runs/top_outline_52.rst).
 The RTL is frozen at commit 6671655 (the specification, section RTL freeze).
 
