@@ -82,7 +82,7 @@ The RTL is frozen at commit 6671655 (the specification, section RTL freeze).
 | TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | P18C, P21 (`check-topmetal2`) |
 | Flat timing across the hierarchy | setup and hold >= 0 in func and shift at every corner | func: setup +0.081, +1.990 and +2.620 ns, hold +0.237, +0.137 and +0.070 ns at slow, typical and fast; shift: setup at least +25.2 ns, hold +0.238, +0.137 and +0.070 ns; each check fails a bad input | P21 (`check-flat-timing`) |
 | Clock tree across the hierarchy | the specification's skew, tile and SRAM limits at every corner | pass in func and shift at every corner; at slow the top's registers 2.880 to 3.317 ns (skew 0.437 ns against 1.06 ns), each tile's registers 0.275 ns of skew with their medians 0.175 to 0.683 ns ahead of the top's, the SRAM pins 0.569 to 0.711 ns ahead; the fault case fails a tile loaded with 4 pF | P21 (`check-clock-tree`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record written; lock and record not compared in that folder | P21R, [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record written; lock and record not compared in that folder | P21R; P22 (31 checks, lock and record compared), [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
 | Top utilization | 52% within a point | 51.6% (613,224 um2 of routed cells over 1,188,905 um2 of free rows) | P21 (`check-floorplan-routed`) |
 | Top outline | 4:1 strip, die area at most 4,600,000 um2 | 4262.88 x 1065.96 um (4.00:1), 4,544,060 um2 | P19 (floorplan), P21R (signoff goal) |
 | Channels between tiles | at most 30 um | 22.68 um | P21 (`check-floorplan-routed`) |
@@ -126,7 +126,7 @@ placed cells of its own (P21's routed ECO, fill excluded), each tile 20,510,
 116,684 over both levels, in modes `func` and `shift` at the slow, typical and
 fast corners. The full sign-off reports are built in `build/signoff/LEVEL/`
 (`report.json` and each tool's log) and the flow's in `build/LEVEL/reports/`;
-[runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) (P21R) and
+[runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) (P22) and
 [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) (T18V) are their
 excerpts.
 
@@ -184,6 +184,11 @@ Noticed and left as they are:
 - The bench exempts case `long_window` from the timing limits by its name,
   and case `reset_last_pair` places its reset 76 idle cycles in, a figure
   measured once; a timing change of the RTL would move it without a failure.
+- The routed ECO's slew and load margin step (`size_electrical_violators` in
+  `flow/steps/routed_eco.tcl`) repeats the sizing and buffer-at-pin body of
+  `size_overloaded_drivers` in `flow/steps/eco_sizing.tcl`. One shared proc is
+  the fix; it was not made in this change, since `eco_sizing.tcl` keys the
+  final stage and the change would have come after runs P21 and P22.
 - `make integration-tables` is not part of `make handoff`, since it needs the
   run's name; its tables were written from P21's build.
 
