@@ -616,6 +616,28 @@ standard-cell area of the level without macros and fill.
      - 1 gate at a ratio of 200.48
      -
      - 13 min (one thread)
+   * - P23
+     - both
+     - f73f1b1 (release 1.0), ``make signoff`` from a clean clone beside the project's folder, the release run; record ``release_run.txt``
+     - ran to its end, exit status 0: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), lock and record compared at both; both levels' hand-off views; every project check passed and each fault case failed as it should
+     - tile +0.889 signoff; top +0.217 signoff (the routed ECO's report +0.081)
+     - 0
+     - tile +0.084, top +0.059 signoff (fast)
+     - 0 (route stage)
+     - 0 (sign-off DRC)
+     - tile 264,325; top 613,224; the GDS of both, and every hand-off view, equal to those of P18C, P21 and P22
+     - 3 h 01 min (tile route 1,084 s; top route 2,095 s, final 2,655 s, routed ECO 771 s), with P23L beside it
+   * - P23L
+     - both
+     - P23's build, ``signoff run --release`` at each level with its own ``--out``, beside ``make signoff``
+     - tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), lock and record compared; the kit's extra DRC rules not run at a release of over 10,000 cells, as the tool says
+     - same figures as P23
+     -
+     -
+     -
+     -
+     -
+     - tile about 8 min (6 jobs), top about 20 min (4 jobs)
    * - B1
      - bench
      - cae67b6, then 06ebb72
@@ -631,9 +653,13 @@ standard-cell area of the level without macros and fill.
 Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
 ``top_outline_52.rst``, ``clock_tree.rst``,
 ``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst`` and
-``top_eco.rst``. The pictures are ``pair_tile_route.png`` (P18C's build)
-and ``pi0_veto_route.png`` (P21's build), both routed and written by the
-flow's GDS step,
+``top_eco.rst``; ``release_run.txt`` (written by
+``scripts/release_record.sh``) records the release run P23 and its
+``--release`` runs P23L, and ``pair_tile_signoff.txt`` and
+``pi0_veto_signoff.txt`` (written by ``scripts/signoff_excerpt.sh``) are
+P23's sign-off reports. The pictures are ``pair_tile_route.png`` (P18C's
+build) and ``pi0_veto_route.png`` (P21's build), both routed and written by
+the flow's GDS step; P23 rebuilt both GDS files with the same SHA-256,
 ``pi0_veto_p8_route_stage.png`` (P8's routed route-stage database, before
 its ECO stage, written by ``scripts/stage_picture.py`` from a DEF of
 ``6_route.odb``),
