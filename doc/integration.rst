@@ -9,10 +9,10 @@ across the whole block. Inside, it holds four instances of the hardened
 partition ``pair_tile`` and twelve SRAMs of the kit. TopMetal2 is left to the
 chip.
 
-Figures of the top come from the build of run P21 (commit 86e5a45), whose top
-was built from its floorplan in run P19 on a copy of P18's build and whose
-routed ECO P21 rebuilt, and from its sign-off run P21R; figures of the tile
-come from the build of run P18C and its sign-off runs. Sizes and
+Figures of both levels come from the build of the release run P23 (commit
+f73f1b1, ``make signoff`` from a clean checkout) and its sign-off. That build
+has the databases, GDS files and hand-off views of the earlier runs P21 (the
+top) and P18C (the tile), with the same SHA-256 for every hand-off view. Sizes and
 positions stand only in the generated tables. Those tables are written into
 this document by ``scripts/integration_tables.py`` (``make
 integration-tables HANDOFF_RUN=...``) from the hand-off views and reports of
@@ -70,7 +70,7 @@ each mode's constraints again with that arrival as a number, which holds for
 one corner only. ``make handoff`` then reads every written SDC with the
 hand-off SPEF alone and requires the setup and hold slack at every port to
 equal that of the committed SDC within 0.5 ps. This passed for all 152 ports
-of the tile (P18C) and all 119 ports of the top (P21), in both
+of the tile and all 119 ports of the top (P23), in both
 modes at all three corners. The LEF is held to the netlist's ports, its
 supply pins to TopMetal1 alone, and TopVia2 and TopMetal2 must be empty.
 
@@ -83,7 +83,7 @@ symmetry. The block was built and checked in R0, with the input stream on the
 north edge.
 
 .. begin generated outline
-.. written by scripts/integration_tables.py from the hand-off LEFs of the build of run P21 (commit 86e5a45); edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off LEFs of the build of the release run P23 (commit f73f1b1); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ The tiles and the SRAMs stand inside the block as given below, each at the
 lower left corner of its placed outline.
 
 .. begin generated instances
-.. written by scripts/integration_tables.py from the top's 7_eco.def of the build of run P21 (commit 86e5a45); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's 7_eco.def of the build of the release run P23 (commit f73f1b1); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ Signal pins lie on the block's edges, on the layers given below. Positions
 are the centres of the pin shapes in the block's coordinates.
 
 .. begin generated pins
-.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P21 (commit 86e5a45); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of the release run P23 (commit f73f1b1); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,7 @@ of the tiles and the Metal5 straps over the SRAMs. The short pieces in the
 table feed the Metal1 rails beside the SRAMs through via stacks.
 
 .. begin generated supplies
-.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P21 (commit 86e5a45); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of the release run P23 (commit f73f1b1); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +465,7 @@ these pins, joined to them by TopVia2 at each crossing. In OpenROAD this is a
 macro grid for ``pi0_veto`` with ``add_pdn_connect`` between TopMetal1 and
 TopMetal2 and no stripes of its own. Every full-height strap must be crossed
 at least once. The short pieces should be crossed too, because the drop below
-assumed every pin shape fed. In run P21R, sign-off fed the grid at the
+assumed every pin shape fed. In run P23, sign-off fed the grid at the
 TopMetal1 pin shapes with ideal supplies and found a static drop of 0.114% on
 ``VDD`` and 0.113% on ``VSS`` at 115.2 mW, against the specification's 2.0%.
 The chip's grid adds its own drop to these figures.
@@ -478,7 +478,7 @@ The obstructions cover Metal1 to TopMetal1 over the outline, except two
 columns at the east and west edges that are free on every layer.
 
 .. begin generated obstructions
-.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of run P21 (commit 86e5a45); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of the build of the release run P23 (commit f73f1b1); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +520,7 @@ TopMetal2
 =========
 
 The block draws no shape on TopMetal2 or TopVia2 (``check-topmetal2`` on the
-GDS of run P18C for the tile and of run P21 for the top). TopMetal2 over the whole outline is left to the
+GDS files of run P23, the same as those of P18C for the tile and P21 for the top). TopMetal2 over the whole outline is left to the
 chip's grid and routing.
 
 
@@ -537,7 +537,7 @@ arrivals the port budgets count from. The last column gives the clock-tree
 arcs of the Liberty view, written from that corner's extraction.
 
 .. begin generated clock
-.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of the build of run P21 (commit 86e5a45); edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of the build of the release run P23 (commit f73f1b1); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +579,7 @@ The reference register of the ``func`` budgets is ``u_collector.g_sector[0].pair
 
 .. end generated clock
 
-Sign-off in run P21R measured a mean arrival of 2.922 ns at slow, 1.855 ns
+Sign-off in run P23 measured a mean arrival of 2.922 ns at slow, 1.855 ns
 at typical and 1.275 ns at fast on its own extraction. The constraints assume
 a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and a
 ``sg13g2_buf_4`` driving ``clk``.
@@ -713,7 +713,7 @@ to 11 through the top's own flops. Every ``scan_in`` pin is on the north edge
 and every ``scan_out`` pin on the south edge.
 
 .. begin generated scan
-.. written by scripts/integration_tables.py from the scan-chain reports of both levels of the build of run P21 (commit 86e5a45); edit the script, not the table
+.. written by scripts/integration_tables.py from the scan-chain reports of both levels of the build of the release run P23 (commit f73f1b1); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -789,7 +789,7 @@ and every ``scan_out`` pin on the south edge.
 In ``shift`` both ``test_mode`` and ``scan_en`` are held at 1 and ``clk`` is
 the shift clock at 40 ns. ``test_mode`` opens every clock gate through its
 test enable and hands ``rst_n`` to every register. In operation both are held
-at 0. The shift simulation of run P21 (``check-top-scan``) shifted all twelve
+at 0. The shift simulation of run P23 (``check-top-scan``) shifted all twelve
 chains through the final netlists.
 
 
@@ -802,7 +802,7 @@ reaches a pin of the block. The table gives the ties as they stand in the
 hand-off netlist.
 
 .. begin generated ties
-.. written by scripts/integration_tables.py from the top's hand-off netlist of the build of run P21 (commit 86e5a45); edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off netlist of the build of the release run P23 (commit f73f1b1); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -862,7 +862,7 @@ clock gates. All four tile instances use one tile view, so one figure covers
 all four.
 
 .. begin generated register_file
-.. written by scripts/integration_tables.py from the tile's register-file report of the build of run P21 (commit 86e5a45); edit the script, not the table
+.. written by scripts/integration_tables.py from the tile's register-file report of the build of the release run P23 (commit f73f1b1); edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -892,10 +892,10 @@ Register-file flops behind clock gates: 624 of 624 (100.0%, PASS).
 Power
 =====
 
-Sign-off in run P21R gave 115.2 mW at the typical corner. The activity came
+Sign-off in run P23 gave 115.2 mW at the typical corner. The activity came
 from the bench's ``workload`` run (``+test=workload +seed=1``, 30.6 us) on the
 final netlist at 7.5 ns, simulated without cell delays, so glitch power is
-left out. Each tile counted with the 13.96 mW of its own sign-off (P18C).
+left out. Each tile counted with the 13.96 mW of its own sign-off (P23).
 
 .. list-table::
    :header-rows: 1
@@ -928,7 +928,7 @@ Not checked at this level
 * The antenna rule at the inputs of ``pair_tile``, because the tile's LEF has
   no ``ANTENNAGATEAREA``. Every such input has a diode beside it.
 * DRC and LVS inside the tiles and the SRAMs, which sign-off at this level
-  treats as black boxes. The tile passed its own DRC and LVS in run P18C, and
+  treats as black boxes. The tile passed its own DRC and LVS in run P23, and
   the SRAMs are the kit's.
 
 

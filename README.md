@@ -12,80 +12,69 @@ the collector.
 <img src="runs/pair_tile_route.png" alt="routed pair_tile" width="300">
 <img src="runs/pi0_veto_route.png" alt="routed pi0_veto" width="600">
 
-The routed `pair_tile` (1109.76 x 510.30 um, GDS of run P18C) and the routed
-top (4262.88 x 1065.96 um, the tiles filling the two end columns of the SRAM
-spine, GDS of run P21).
+The routed `pair_tile` (1109.76 x 510.30 um, GDS of run P18C, the same as
+P23's) and the routed top (4262.88 x 1065.96 um, the tiles filling the two end columns of the SRAM
+spine, GDS of run P21, which the release run P23 rebuilt with the same
+SHA-256).
 
 ## Release 1.0
 
-Release 1.0 is not made yet. The release candidate is commit 86e5a45 and the
-commits of records and documents after it; its release run, `make signoff`
-from a clean checkout beside the project's folder (so that the lock is
-compared), has not run. `signoff run --release` passes at both levels: at
-the tile with 28 checks on P17's tile build, and at the top with 30 checks
-(record compared, 17 of 17 figures) on P21's build (run P21L), where the lock
-was not applicable because that build lies outside the project's folder. Rows
-`clean_signoff_run` and `release_run` in [signoff/pending](signoff/pending)
-stand until the release run has passed.
+Release 1.0 is commit f73f1b1. Its release run, P23, was `make signoff` from
+a clean clone of that commit beside the project's folder, so that sign-off
+compared the lock, on 2026-12-26 (18:12 to 21:13 UTC, exit status 0, record
+in [runs/release_run.txt](runs/release_run.txt)). Both levels were rebuilt
+from the committed files and ended `SIGNOFF PASS`: `pair_tile` with 29
+checks and `pi0_veto` with 31, lock and record compared at each; every
+project check passed, and each of their deliberate fault cases failed as it
+should. `make handoff`, which `make
+signoff` runs for each level, wrote both levels' views there. In the same
+clone, `signoff run --release` (run P23L) ended `SIGNOFF PASS` at both
+levels: `pair_tile` with 29 checks and `pi0_veto` with 31, lock and record
+compared; at a release of over 10,000 cells the tool does not run the kit's
+extra DRC rules, and says so. The commits after f73f1b1 change records and
+documents, and add the two scripts that write P23's records in runs/.
 
 ## Status
 
-The figures below come from commit 86e5a45. The top was closed on its
-outline for P18's growth in two runs on a copy of P18's build, whose tile and
-top synthesis have the same stage keys as a clean build: run P19 took the top
-from its floorplan through the routed ECO (40fd5a4), and run P21 rebuilt the
-routed ECO on P19's final database with the ECO's slew and load margins
-(86e5a45). Run P21R, `signoff run --record` on P21's build, ended `SIGNOFF
-PASS pi0_veto` with 29 checks and wrote the top's figures to
-[runs/signoff.csv](runs/signoff.csv); the lock was not compared there, since
-that build lies outside the project's folder, and the record was written, not
-compared.
-The project's own top-level checks ran on P21's build, as `make signoff` runs
-them, and passed with their fault cases. The tile is P18's, unchanged since
-(its GDS has the same SHA-256 in P16, P17 and P18C), signed off in P18C
-(`SIGNOFF PASS`, 28 checks) and T18V (29 checks, lock and record compared).
-Run P22 is `make signoff` from a clean clone of 5017fa5 beside the project's
-folder, so that sign-off compared the lock, started late in the session. Its
-tile ended `SIGNOFF PASS pair_tile` (29 checks, lock and record compared) with
-the same GDS SHA-256 as P18C; its top rebuilt the same databases as P19 and
-P21 (identical placement, route and final databases, the final SPEF equal
-but for its date, the GDS SHA-256 equal to P21's) and ended `SIGNOFF PASS
-pi0_veto` with 31 checks, lock and record compared. P22 was stopped in the project's own
-checks that follow the top's sign-off, for the session's end; those checks
-passed on P21's build, whose GDS is the same. No `make signoff` has yet run
-to its end on these outlines. Runs are described in [runs/README.rst](runs/README.rst) and
-the outline's rework in [runs/top_outline_52.rst](runs/top_outline_52.rst).
-The RTL is frozen at commit 6671655 (the specification, section RTL freeze).
+The figures below come from the release run P23 (commit f73f1b1). It
+reproduced the earlier runs exactly: the tile's GDS has the SHA-256 of P18C
+and P22, and the top's placement, route and final databases are those of P19
+and P22, its GDS and every hand-off view those of P21 (the hand-off
+manifests agree). Its sign-off figures equal P21R's and P22's. The tile's
+layout is P18's, the top's outline is the one sized for P18's growth
+([runs/top_outline_52.rst](runs/top_outline_52.rst)), and the runs that
+led there are described in [runs/README.rst](runs/README.rst). The RTL is
+frozen at commit 6671655 (the specification, section RTL freeze).
 
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Window period | at most 72 cycles | 72 | bench `workload`; P21R (signoff) |
-| Window latency | at most 160 cycles, under the interface's condition | 150 (`workload`); case `long_window` prints 217 and 342 cycles after one-sector windows of 131 and 256 clusters, outside the condition (design review CR-3, open) | P21R (signoff); bench commit ec26816 |
-| Coverage | lines and branches at least 90% | top bench lines 100%, branches 99.2%; tile 100% and 100% | P21R, P18C (signoff) |
-| Tile setup, slow corner | WNS >= 0 | +0.889 ns (signoff, max RC) | P18C (also P17) |
-| Tile hold, every corner | >= 0 | +0.084 ns (signoff, fast) | P18C |
-| Register-file read slack (tile) | >= 0 | +2.438 ns slow, +4.303 ns typical, +5.369 ns fast, each on its corner's extraction; one figure covers the four instances, which share the tile's view | P18C (`tile-targets-corners`) |
-| Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | P18C |
-| Tile utilization | 50% within a point | 49.7% (264,325 um2 of routed cells over 531,311 um2 of rows) | P18C (`check-floorplan-routed`) |
-| Tile outline | die area at most 566,400 um2 | 1109.76 x 510.30 um, 566,311 um2 | P18C (signoff goal) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record compared | P18C in its clone; T18V in the project's own folder (29 checks, lock and record compared); [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
-| Top setup, slow corner | WNS >= 0 | +0.217 ns (signoff, max RC, func), TNS 0; the flow's report of the routed ECO +0.081 ns | P21R; P21 |
-| Top hold, every corner | >= 0 | +0.059 ns at fast (signoff, func and shift), +0.109 ns typical, +0.188 ns slow | P21R |
-| Top slew, load and fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew an SRAM address pin at 0.381 ns against 0.595 ns at slow | P21R |
-| Top clock-pin slew | 150 ps at typical | 77.4 ps | P21R |
-| Top DRC, LVS, routing, antennas | clean | pass (DRC without the density rules, tiles and SRAMs as black boxes, the tile's own sign-off read) | P21R |
-| Top function after layout | gatesim, equivalence, RTL check | pass | P21R |
-| Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.2 mW at typical on the workload; top 0.114% (VDD), tile 0.086% (VSS) | P21R, P18C |
-| Current density, each supply net | DC limits of the technology LEF | top worst 0.354 of the limit (VDD Metal1), tile 0.203 (VDD Metal1) | P21, P18C (`check-current-density`) |
-| Scan shift, every chain | all chains shift | tile 2 of 2 chains (689 and 690 bits); top 12 of 12 chains through the four tiles; each check fails a cut chain | P18C (tile), P21 (`check-tile-scan`, `check-top-scan`) |
-| Four-state reset | no control output unknown after reset | pass | P21 (`check-reset-four-state`) |
-| TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | P18C, P21 (`check-topmetal2`) |
-| Flat timing across the hierarchy | setup and hold >= 0 in func and shift at every corner | func: setup +0.081, +1.990 and +2.620 ns, hold +0.237, +0.137 and +0.070 ns at slow, typical and fast; shift: setup at least +25.2 ns, hold +0.238, +0.137 and +0.070 ns; each check fails a bad input | P21 (`check-flat-timing`) |
-| Clock tree across the hierarchy | the specification's skew, tile and SRAM limits at every corner | pass in func and shift at every corner; at slow the top's registers 2.880 to 3.317 ns (skew 0.437 ns against 1.06 ns), each tile's registers 0.275 ns of skew with their medians 0.175 to 0.683 ns ahead of the top's, the SRAM pins 0.569 to 0.711 ns ahead; the fault case fails a tile loaded with 4 pF | P21 (`check-clock-tree`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record written; lock and record not compared in that folder | P21R; P22 (31 checks, lock and record compared), [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
-| Top utilization | 52% within a point | 51.6% (613,224 um2 of routed cells over 1,188,905 um2 of free rows) | P21 (`check-floorplan-routed`) |
-| Top outline | 4:1 strip, die area at most 4,600,000 um2 | 4262.88 x 1065.96 um (4.00:1), 4,544,060 um2 | P19 (floorplan), P21R (signoff goal) |
-| Channels between tiles | at most 30 um | 22.68 um | P21 (`check-floorplan-routed`) |
+| Window period | at most 72 cycles | 72 | bench `workload`; P23 (signoff) |
+| Window latency | at most 160 cycles, under the interface's condition | 150 (`workload`); case `long_window` prints 217 and 342 cycles after one-sector windows of 131 and 256 clusters, outside the condition (design review CR-3, open) | P23 (signoff); bench commit ec26816 |
+| Coverage | lines and branches at least 90% | top bench lines 100%, branches 99.2%; tile 100% and 100% | P23 (signoff, both levels) |
+| Tile setup, slow corner | WNS >= 0 | +0.889 ns (signoff, max RC) | P23 (also P17, P18C) |
+| Tile hold, every corner | >= 0 | +0.084 ns (signoff, fast) | P23 |
+| Register-file read slack (tile) | >= 0 | +2.438 ns slow, +4.303 ns typical, +5.369 ns fast, each on its corner's extraction; one figure covers the four instances, which share the tile's view | P23 (`tile-targets-corners`) |
+| Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | P23 |
+| Tile utilization | 50% within a point | 49.7% (264,325 um2 of routed cells over 531,311 um2 of rows) | P23 (`check-floorplan-routed`) |
+| Tile outline | die area at most 566,400 um2 | 1109.76 x 510.30 um, 566,311 um2 | P23 (signoff goal) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock and record compared; `signoff run --release` PASS, 29 checks | P23; [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt); P23L (`--release`) |
+| Top setup, slow corner | WNS >= 0 | +0.217 ns (signoff, max RC, func), TNS 0; the flow's report of the routed ECO +0.081 ns | P23 (signoff); the routed ECO's report in P23's build |
+| Top hold, every corner | >= 0 | +0.059 ns at fast (signoff, func and shift), +0.109 ns typical, +0.188 ns slow | P23 |
+| Top slew, load and fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew an SRAM address pin at 0.381 ns against 0.595 ns at slow | P23 |
+| Top clock-pin slew | 150 ps at typical | 77.4 ps | P23 |
+| Top DRC, LVS, routing, antennas | clean | pass (DRC without the density rules, tiles and SRAMs as black boxes, the tile's own sign-off read) | P23 |
+| Top function after layout | gatesim, equivalence, RTL check | pass | P23 |
+| Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.2 mW at typical on the workload; top 0.114% (VDD), tile 0.086% (VSS) | P23 (both levels) |
+| Current density, each supply net | DC limits of the technology LEF | top worst 0.354 of the limit (VDD Metal1), tile 0.203 (VDD Metal1) | P23 (`check-current-density`) |
+| Scan shift, every chain | all chains shift | tile 2 of 2 chains (689 and 690 bits); top 12 of 12 chains through the four tiles; each check fails a cut chain | P23 (`check-tile-scan`, `check-top-scan`) |
+| Four-state reset | no control output unknown after reset | pass | P23 (`check-reset-four-state`) |
+| TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | P23 (`check-topmetal2`) |
+| Flat timing across the hierarchy | setup and hold >= 0 in func and shift at every corner | func: setup +0.081, +1.990 and +2.620 ns, hold +0.237, +0.137 and +0.070 ns at slow, typical and fast; shift: setup at least +25.2 ns, hold +0.238, +0.137 and +0.070 ns; each check fails a bad input | P23 (`check-flat-timing`) |
+| Clock tree across the hierarchy | the specification's skew, tile and SRAM limits at every corner | pass in func and shift at every corner; at slow the top's registers 2.880 to 3.317 ns (skew 0.437 ns against 1.06 ns), each tile's registers 0.275 ns of skew with their medians 0.175 to 0.683 ns ahead of the top's, the SRAM pins 0.569 to 0.711 ns ahead; the fault case fails a tile loaded with 4 pF | P23 (`check-clock-tree`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock and record compared; `signoff run --release` PASS, 31 checks | P23; [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt); P23L (`--release`) |
+| Top utilization | 52% within a point | 51.6% (613,224 um2 of routed cells over 1,188,905 um2 of free rows) | P23 (`check-floorplan-routed`) |
+| Top outline | 4:1 strip, die area at most 4,600,000 um2 | 4262.88 x 1065.96 um (4.00:1), 4,544,060 um2 | P23 (floorplan and signoff goal) |
+| Channels between tiles | at most 30 um | 22.68 um | P23 (`check-floorplan-routed`) |
 
 What is closed: the specification, interface reference, design review and
 integration reference; the reference model; the RTL of both levels, frozen;
@@ -97,13 +86,12 @@ violation, setup, hold, load, slew and fanout met at every corner, function
 after layout, power, IR drop, clock tree, current density, TopMetal2, scan
 shift through all twelve chains and the four-state reset all passing; the
 project's own checks, each with a failing case; `make handoff`, which writes
-every view from each level's last database with a SHA-256 manifest.
+every view from each level's last database with a SHA-256 manifest; and
+release 1.0, whose release run P23 (`make signoff` from a clean clone of
+f73f1b1) signed off both levels and ran every project check to its end.
 
 What is open, each also in [signoff/pending](signoff/pending):
 
-- No single `make signoff` from a clean checkout has ended with both levels
-  signed off on these outlines (row `clean_signoff_run`), and release 1.0 is
-  not made (row `release_run`): the release run is the next step.
 - Collector faults CR-2 (a backlog kept while every window fills one sector)
   and CR-3 (a period slip after a one-sector window of more than 130
   clusters), from the design review. Both stay open for release 1.0 under the
@@ -112,8 +100,8 @@ What is open, each also in [signoff/pending](signoff/pending):
   holding it to the limits: a period of 73 cycles after a 131-cluster window
   and of 198 after one of 256 (commit ec26816).
 - The SRAM clock tap of design review DR-12: the plan puts the SRAM clock
-  pins about 0.8 ns ahead of the register leaves at slow. In P21 they are
-  0.569 to 0.711 ns ahead of the top's median (3.069 ns), measured by
+  pins about 0.8 ns ahead of the register leaves at slow. In P23 (as in P21,
+  the same database) they are 0.569 to 0.711 ns ahead of the top's median (3.069 ns), measured by
   `check-clock-tree`, and hold repair put 606 delay cells (9,896 um2) on the
   SRAM inputs, of 1,580 in the top, against the 1,200 to 2,000 that the tap
   was to avoid. Input hold is met (`signoff` +0.059 ns at fast).
@@ -122,19 +110,28 @@ What is open, each also in [signoff/pending](signoff/pending):
   reset case (row `reset_issue_last`).
 
 Full size: the top holds the four tiles and the twelve SRAMs and 34,644
-placed cells of its own (P21's routed ECO, fill excluded), each tile 20,510,
+placed cells of its own (the routed ECO of P23, the same database as P21's,
+fill excluded), each tile 20,510,
 116,684 over both levels, in modes `func` and `shift` at the slow, typical and
 fast corners. The full sign-off reports are built in `build/signoff/LEVEL/`
 (`report.json` and each tool's log) and the flow's in `build/LEVEL/reports/`;
-[runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) (P22) and
-[runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) (T18V) are their
-excerpts.
+[runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) and
+[runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) are their excerpts
+from P23 (written by `scripts/signoff_excerpt.sh`), and
+[runs/release_run.txt](runs/release_run.txt) records P23's stage times, GDS
+SHA-256, every verdict line of `make signoff` with the fault cases marked,
+and the `--release` verdicts (written by `scripts/release_record.sh`).
 
 Noticed and left as they are:
 
-- P19 and P21 ran in a copy of P18's build rather than from a clean
-  checkout. P19 rebuilt the top from its floorplan; the tile and the top's
-  synthesis came from P18, whose keys they share.
+- In the release run P23, `signoff run --release` of the tile ran beside
+  `make signoff`, and the top's sign-off within `make signoff` then read the
+  tile's verdict from that release report (`levels`: "build/signoff/
+  pair_tile_release/report.json says PASS") rather than from the tile's
+  sign-off of `make signoff`; both ran on the same tile build and passed with
+  the same figures.
+- At a release of over 10,000 cells, `signoff run --release` does not run the
+  kit's extra DRC rules and says so (P23L, both levels).
 - Three mutants survive the top's mutants check (96.7% caught, 90% of control
   mutants): 105, a reset of `u_tile3.u_scheduler.issue_last`, which the
   case `reset_last_pair` puts into the cycle of the last issue, but the next
@@ -142,6 +139,20 @@ Noticed and left as they are:
   reset, so nothing reaches a port; 7 and 107, a list bank's enable held high
   in idle cycles. The specification states the SRAM power intent, but the
   bench may not read inside the design, so no check holds the enables.
+- Seven mutants survive the tile's mutants check (P23: 90% of all and 80% of
+  control mutants caught, against bars of 26 of 30 and 14 of 20), and none
+  has a test that catches it: in the register file, 26 and 107 (port 0's
+  write of entries 3 and 11 taken while port 0 is idle), 105 (port 0 never
+  writing entry 5), 21 (entry 4's valid bit set on every port-0 write), 20
+  and 98 (the clear term of the clock-gate enables of entries 13 and 1), and
+  100 (bit 10 of the scheduler's first address copy stuck at 1 while no pair
+  is issued). The tile's bench is the top's, run around `u_tile0`. By the
+  tile's interface (the specification, Tile schedule) port 0 carries only
+  even entries, every record that the top loads has its valid bit set, and
+  entries 0 and 1 are written in the clear's own cycle; the scheduler's
+  address registers are read only with an issued pair. So none of the seven
+  can reach a port under the top's stimulus. That is reasoning on the RTL,
+  not a proof, and no bench of the tile alone was written.
 - On the flow's extraction, the final report and the flat timing check read
   less setup slack than `signoff` (P21: routed ECO +0.081 ns, `signoff`
   +0.217 ns). The routed ECO's setup target of 0.05 ns counts on it.
@@ -187,10 +198,15 @@ Noticed and left as they are:
 - The routed ECO's slew and load margin step (`size_electrical_violators` in
   `flow/steps/routed_eco.tcl`) repeats the sizing and buffer-at-pin body of
   `size_overloaded_drivers` in `flow/steps/eco_sizing.tcl`. One shared proc is
-  the fix; it was not made in this change, since `eco_sizing.tcl` keys the
-  final stage and the change would have come after runs P21 and P22.
+  the fix; it was not made for release 1.0, since `eco_sizing.tcl` keys the
+  final stage, and its change would need the top's final stage and routed ECO
+  run again after the release run P23.
+- `scripts/clock_tree.tcl` and `scripts/flat_timing.tcl` repeat their input
+  check and the reading of the flat design (about 17 lines), and the two scan
+  benches `scripts/scan_shift.sv` and `scripts/scan_shift_top.sv` share their
+  opening; a shared file would serve both pairs.
 - `make integration-tables` is not part of `make handoff`, since it needs the
-  run's name; its tables were written from P21's build.
+  run's name; its tables were written from P23's build.
 
 ## Tools
 
@@ -233,6 +249,6 @@ its inputs changes. Stages run at six threads (`THREADS`, pinned in the
 | `constraints/` | one SDC per level and mode |
 | `flow/` | the Tcl flow library, its steps and the files of each level |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `scripts/` | the project's own checks and the hand-off scripts |
+| `scripts/` | the project's own checks, the hand-off scripts and the writers of the run records in `runs/` |
 | `doc/` | specification, interface reference, floorplan, constraints, flow, design review and integration reference |
 | `runs/` | the table of runs, their records and the layout pictures |
