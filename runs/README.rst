@@ -638,6 +638,17 @@ standard-cell area of the level without macros and fill.
      -
      -
      - tile about 8 min (6 jobs), top about 20 min (4 jobs)
+   * - P23H
+     - both
+     - P23's databases (``7_eco`` of the top, ``7_final`` of the tile), read only; ``scripts/cell_census.tcl`` and ``scripts/sram_hold_cells.tcl`` from e69644c on; record ``release_census.txt``
+     - top 34,644 placed cells (fill left out), 4 ``pair_tile`` instances and 12 SRAMs by name; tile 20,510 cells; 116,684 over both levels; 606 hold cells (9,896 um2) on SRAM inputs of 1,580
+     -
+     -
+     -
+     -
+     -
+     - top 34,644 cells; tile 20,510 cells
+     - under a minute
    * - B1
      - bench
      - cae67b6, then 06ebb72
@@ -655,7 +666,9 @@ Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
 ``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst`` and
 ``top_eco.rst``; ``release_run.txt`` (written by
 ``scripts/release_record.sh``) records the release run P23 and its
-``--release`` runs P23L, and ``pair_tile_signoff.txt`` and
+``--release`` runs P23L, ``release_census.txt`` (written by the two scripts
+that it names) the cell census and SRAM hold-cell count of P23H, and
+``pair_tile_signoff.txt`` and
 ``pi0_veto_signoff.txt`` (written by ``scripts/signoff_excerpt.sh``) are
 P23's sign-off reports. The pictures are ``pair_tile_route.png`` (P18C's
 build) and ``pi0_veto_route.png`` (P21's build), both routed and written by

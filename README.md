@@ -101,19 +101,34 @@ What is open, each also in [signoff/pending](signoff/pending):
   and of 198 after one of 256 (commit ec26816).
 - The SRAM clock tap of design review DR-12: the plan puts the SRAM clock
   pins about 0.8 ns ahead of the register leaves at slow. In P23 (as in P21,
-  the same database) they are 0.569 to 0.711 ns ahead of the top's median (3.069 ns), measured by
+  the same database) they are 0.569 to 0.711 ns ahead of the top's median
+  (3.069 ns), measured by
   `check-clock-tree`, and hold repair put 606 delay cells (9,896 um2) on the
   SRAM inputs, of 1,580 in the top, against the 1,200 to 2,000 that the tap
   was to avoid. Input hold is met (`signoff` +0.059 ns at fast).
 - The SRAM power intent of the specification has no check, and mutants 7
   and 107 survive (row `bank_enable_power_intent`); mutant 105 survives the
   reset case (row `reset_issue_last`).
+- Seven of the tile's mutants survive with no test that catches them (P23:
+  90% of all and 80% of control mutants caught, the bars met; row
+  `tile_mutant_survivors`, and below under what was noticed).
+- Checks that did not run: sign-off's DRC ran without the density rules at
+  both levels (row `drc_density`), `signoff run --release` left out the kit's
+  extra DRC rules at both levels (row `release_extra_drc`), and sign-off's
+  antenna check at the top does not reach the tile's inputs, for want of
+  ANTENNAGATEAREA in the tile's LEF (row `tile_input_antenna`; the stricter
+  antenna deck of run A1 stands in by hand, one gate at 200.48 against 200).
 
-Full size: the top holds the four tiles and the twelve SRAMs and 34,644
-placed cells of its own (the routed ECO of P23, the same database as P21's,
-fill excluded), each tile 20,510,
-116,684 over both levels, in modes `func` and `shift` at the slow, typical and
-fast corners. The full sign-off reports are built in `build/signoff/LEVEL/`
+Full size, counted by `scripts/cell_census.tcl` on P23's databases (run
+P23H, [runs/release_census.txt](runs/release_census.txt)): the top holds the
+four tiles `u_tile0` to `u_tile3` (`pair_tile`), the twelve SRAMs
+`u_feeder.u_gain0` and `u_gain1` (256x16), `u_feeder.u_theta` and `u_phi`
+(256x32) and `u_lists.u_list0_0` to `u_list3_1` (256x48), and 34,644 placed
+cells of its own (fill left out); each tile has 20,510, so 116,684 over both
+levels. Every sign-off named here ran both modes, `func` and `shift`, at the
+slow, typical and fast corners, at both levels. The same run counted 606 hold
+cells (9,896 um2) on the SRAM inputs of 1,580 in the top.
+The full sign-off reports are built in `build/signoff/LEVEL/`
 (`report.json` and each tool's log) and the flow's in `build/LEVEL/reports/`;
 [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) and
 [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) are their excerpts
