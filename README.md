@@ -98,7 +98,7 @@ ran both modes, `func` and `shift`, at the slow, typical and fast corners.
 | Top slew, load and fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew an SRAM address pin at 0.408 ns against 0.595 ns at slow | P25R |
 | Top clock-pin slew | 150 ps at typical | 81.7 ps | P25R |
 | Top DRC, LVS, routing, antennas | clean | pass (DRC with the kit's extra rules, without the density rules, tiles and SRAMs as black boxes, the tile's own sign-off read); the antenna check reads the tiles' inputs through their LEF figures | P25, P25R |
-| Antennas, stricter deck on the GDS | cumulative ratio at most 200 | tile pass; top fails at one tile input, 1575.66 (open, `top_antenna_strict`) | P25 (tile), P25C (top) |
+| Antennas, stricter deck on the GDS | cumulative ratio at most 200 | tile pass; top: P25 failed at one tile input (1575.66), fixed by inputs stating no diffusion; trial P26T's route stage passed | P25 (tile), P25C and P26T (top) |
 | Top function after layout | gatesim, equivalence, RTL check | pass | P25R |
 | Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.4 mW at typical on the workload; top 0.119% (VSS), tile 0.086% (VSS) | P25R, P25 (tile) |
 | Current density, each supply net | DC limits of the technology LEF | top worst 0.311 of the limit (VDD Metal1), tile 0.203 (VDD Metal1) | P25, P25C (`check-current-density`) |
@@ -136,13 +136,9 @@ condition.
   median by 0.492 to 0.703 ns, not 0.8 ns, and 717 of 1,669 hold cells sit
   on the SRAM inputs (P25).
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
-- `top_antenna_strict`: the stricter antenna deck fails P25's top at one
-  tile input, ratio 1575.66 against 200, since the tile's LEF stated a
-  diode's diffusion at the pin's layer where the diode joins only through
-  Metal4 ([runs/top_antenna.rst](runs/top_antenna.rst)). Inputs now state
-  no diffusion; trial P26T passed the deck at its route stage.
 - `release_1_1`: release 1.1 is not made. It needs one clean `make signoff`
-  of the commit with the fix above and `signoff run --release` at both
+  of the commit whose abstracts state no diffusion on inputs, with the
+  top's stricter antenna deck passing inside it, and `signoff run --release` at both
   levels.
 
 What was noticed and left as it is stands in [runs/README.rst](runs/README.rst),
