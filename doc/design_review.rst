@@ -117,7 +117,8 @@ First review
      - The SRAM clock pins are tapped early from the tree; the top's area
        allows for the delay cells otherwise. Open: the release run P23
        reached 0.569 to 0.711 ns of lead and kept 606 delay cells on the SRAM
-       inputs, and run P25 0.492 to 0.703 ns and 717.
+       inputs, run P25 0.492 to 0.703 ns and 717, and the release run P27 of
+       release 1.1 0.482 to 0.703 ns and 730.
      - hold at every corner after the top's clock tree; the SRAM lead in
        ``check-clock-tree``
    * - DR-13

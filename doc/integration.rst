@@ -9,10 +9,9 @@ across the whole block. Inside, it holds four instances of the hardened
 partition ``pair_tile`` and twelve SRAMs of the kit. TopMetal2 is left to the
 chip.
 
-Figures of both levels come from the build of run P25 (commit d97bc74,
-``make signoff`` from a clean checkout, the candidate of release 1.1), the
-tile's sign-off in it and the top's in run P25R on the same build. Release
-1.1 is not made yet, and release 1.0's figures are kept in the run records. Sizes and
+Figures of both levels come from the build of run P27 (commit 4d3afb9,
+``make signoff`` from a clean checkout, the release run of 1.1) and both
+levels' sign-off in it. Release 1.0's figures are kept in the run records. Sizes and
 positions stand only in the generated tables. Those tables are written into
 this document by ``scripts/integration_tables.py`` (``make
 integration-tables HANDOFF_RUN=...``) from the hand-off views and reports of
@@ -70,7 +69,7 @@ each mode's constraints again with that arrival as a number, which holds for
 one corner only. ``make handoff`` then reads every written SDC with the
 hand-off SPEF alone and requires the setup and hold slack at every port to
 equal that of the committed SDC within 0.5 ps. This passed for all 152 ports
-of the tile and all 119 ports of the top (P25), in both
+of the tile and all 119 ports of the top (P27), in both
 modes at all three corners. The LEF is held to the netlist's ports, its
 supply pins to TopMetal1 alone, and TopVia2 and TopMetal2 must be empty.
 
@@ -83,7 +82,7 @@ symmetry. The block was built and checked in R0, with the input stream on the
 north edge.
 
 .. begin generated outline
-.. written by scripts/integration_tables.py from the hand-off LEFs of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off LEFs of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +109,7 @@ The tiles and the SRAMs stand inside the block as given below, each at the
 lower left corner of its placed outline.
 
 .. begin generated instances
-.. written by scripts/integration_tables.py from the top's 7_eco.def of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's 7_eco.def of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +210,7 @@ Signal pins lie on the block's edges, on the layers given below. Positions
 are the centres of the pin shapes in the block's coordinates.
 
 .. begin generated pins
-.. written by scripts/integration_tables.py from the top's hand-off LEF of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +334,7 @@ of the tiles and the Metal5 straps over the SRAMs. The short pieces in the
 table feed the Metal1 rails beside the SRAMs through via stacks.
 
 .. begin generated supplies
-.. written by scripts/integration_tables.py from the top's hand-off LEF of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -465,9 +464,9 @@ these pins, joined to them by TopVia2 at each crossing. In OpenROAD this is a
 macro grid for ``pi0_veto`` with ``add_pdn_connect`` between TopMetal1 and
 TopMetal2 and no stripes of its own. Every full-height strap must be crossed
 at least once. The short pieces should be crossed too, because the drop below
-assumed every pin shape fed. In run P25R, sign-off fed the grid at the
+assumed every pin shape fed. In run P27, sign-off fed the grid at the
 TopMetal1 pin shapes with ideal supplies and found a static drop of 0.114% on
-``VDD`` and 0.119% on ``VSS`` at 115.4 mW, against the specification's 2.0%.
+``VDD`` and 0.113% on ``VSS`` at 115.4 mW, against the specification's 2.0%.
 The chip's grid adds its own drop to these figures.
 
 
@@ -478,7 +477,7 @@ The obstructions cover Metal1 to TopMetal1 over the outline, except two
 columns at the east and west edges that are free on every layer.
 
 .. begin generated obstructions
-.. written by scripts/integration_tables.py from the top's hand-off LEF of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +536,7 @@ hand-off LEF check requires a gate and a diffusion figure on every signal
 pin and a positive gate area on every input that is read.
 
 .. begin generated antenna
-.. written by scripts/integration_tables.py from both hand-off LEFs of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from both hand-off LEFs of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -553,16 +552,16 @@ pin and a positive gate area on every input that is read.
      - ``clk``
      - input
      - 2.902
-     - 2.015
-     - 144.400
-     - 0.939
+     - 0.000
+     - 145.377
+     - 1.227
    * - ``pi0_veto``
      - ``in_data`` (40)
      - input
      - 0.109 to 0.315
-     - 2.015
-     - 5.110 to 13.388
-     - 0.144 to 0.289
+     - 0.000
+     - 5.457 to 12.490
+     - 0.144 to 0.253
    * - ``pi0_veto``
      - ``in_ready``
      - output
@@ -574,50 +573,50 @@ pin and a positive gate area on every input that is read.
      - ``in_valid``
      - input
      - 0.315
-     - 2.015
-     - 5.986
-     - 0.180
+     - 0.000
+     - 5.943
+     - 0.144
    * - ``pi0_veto``
      - ``out_data`` (48)
      - output
      - 0.000
      - 0.299 to 1.414
-     - 2.912 to 6.405
-     - 0.108 to 0.180
+     - 2.912 to 5.948
+     - 0.108
    * - ``pi0_veto``
      - ``out_ready``
      - input
-     - 0.725
-     - 2.015
-     - 4.821
+     - 0.315
+     - 0.000
+     - 5.122
      - 0.180
    * - ``pi0_veto``
      - ``out_valid``
      - output
      - 0.000
      - 1.414
-     - 5.420
+     - 4.172
      - 0.108
    * - ``pi0_veto``
      - ``rst_n``
      - input
      - 0.315
-     - 2.015
-     - 10.198
-     - 0.217
+     - 0.000
+     - 9.970
+     - 0.180
    * - ``pi0_veto``
      - ``scan_en``
      - input
      - 0.542
-     - 2.015
-     - 155.554
-     - 0.686
+     - 0.000
+     - 156.149
+     - 0.650
    * - ``pi0_veto``
      - ``scan_in`` (12)
      - input
      - 0.109 to 0.725
-     - 2.015
-     - 4.462 to 215.887
+     - 0.000
+     - 4.462 to 216.379
      - 0.144 to 0.433
    * - ``pi0_veto``
      - ``scan_out`` (12)
@@ -630,14 +629,14 @@ pin and a positive gate area on every input that is read.
      - ``test_mode``
      - input
      - 0.213
-     - 2.015
-     - 16.173
-     - 0.144
+     - 0.000
+     - 16.878
+     - 0.217
    * - ``pair_tile``
      - ``clk``
      - input
      - 2.902
-     - 2.015
+     - 0.000
      - 123.361
      - 0.578
    * - ``pair_tile``
@@ -658,63 +657,63 @@ pin and a positive gate area on every input that is read.
      - ``ld0_addr`` (4)
      - input
      - 0.109
-     - 2.015
+     - 0.000
      - 9.802 to 12.810
      - 0.144 to 0.253
    * - ``pair_tile``
      - ``ld0_data`` (40)
      - input
      - 0.000 to 0.315
-     - 0.000 to 2.015
+     - 0.000
      - 0.200 to 17.362
      - 0.000 to 0.361
    * - ``pair_tile``
      - ``ld0_valid``
      - input
      - 0.315
-     - 2.015
+     - 0.000
      - 12.921
      - 0.180
    * - ``pair_tile``
      - ``ld1_addr`` (4)
      - input
      - 0.109
-     - 2.015
+     - 0.000
      - 11.313 to 18.336
      - 0.180 to 0.289
    * - ``pair_tile``
      - ``ld1_data`` (40)
      - input
      - 0.000 to 0.109
-     - 0.000 to 2.015
+     - 0.000
      - 0.200 to 17.110
      - 0.000 to 0.289
    * - ``pair_tile``
      - ``ld1_valid``
      - input
      - 0.109
-     - 2.015
+     - 0.000
      - 12.930
      - 0.144
    * - ``pair_tile``
      - ``rst_n``
      - input
      - 0.315
-     - 2.015
+     - 0.000
      - 7.185
      - 0.144
    * - ``pair_tile``
      - ``scan_en``
      - input
      - 0.361
-     - 10.077
+     - 0.000
      - 86.983
      - 0.541
    * - ``pair_tile``
      - ``scan_in`` (2)
      - input
      - 0.109
-     - 2.015
+     - 0.000
      - 5.950 to 6.225
      - 0.180 to 0.217
    * - ``pair_tile``
@@ -728,35 +727,35 @@ pin and a positive gate area on every input that is read.
      - ``test_mode``
      - input
      - 0.315
-     - 2.015
+     - 0.000
      - 7.530
      - 0.144
    * - ``pair_tile``
      - ``win_count`` (5)
      - input
      - 0.109
-     - 2.015
+     - 0.000
      - 7.833 to 11.034
      - 0.108 to 0.180
    * - ``pair_tile``
      - ``win_hi`` (16)
      - input
      - 0.109
-     - 2.015
+     - 0.000
      - 12.309 to 18.079
      - 0.144 to 0.325
    * - ``pair_tile``
      - ``win_lo`` (16)
      - input
      - 0.109
-     - 2.015
+     - 0.000
      - 9.489 to 15.369
      - 0.144 to 0.253
    * - ``pair_tile``
      - ``win_start``
      - input
      - 0.109
-     - 2.015
+     - 0.000
      - 8.206
      - 0.180
 
@@ -767,7 +766,7 @@ TopMetal2
 =========
 
 The block draws no shape on TopMetal2 or TopVia2 (``check-topmetal2`` on the
-GDS files of run P25). TopMetal2 over the whole outline is left to the
+GDS files of run P27). TopMetal2 over the whole outline is left to the
 chip's grid and routing.
 
 
@@ -784,7 +783,7 @@ arrivals the port budgets count from. The last column gives the clock-tree
 arcs of the Liberty view, written from that corner's extraction.
 
 .. begin generated clock
-.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -799,35 +798,35 @@ arcs of the Liberty view, written from that corner's extraction.
      - Liberty view, min / max tree (ns)
    * - slow_1p08V_125C
      - max
-     - 2.934
-     - 3.110 / 2.758
-     - 2.511 to 3.293 (4642)
-     - 2.131 to 2.611 (12)
-     - 1.039 to 1.720 (4)
-     - 1.094 / 3.136
+     - 2.933
+     - 3.113 / 2.753
+     - 2.497 to 3.320 (4642)
+     - 2.130 to 2.620 (12)
+     - 1.059 to 1.713 (4)
+     - 1.115 / 3.161
    * - typ_1p20V_25C
      - nominal
-     - 1.860
-     - 1.977 / 1.743
-     - 1.587 to 2.104 (4642)
-     - 1.341 to 1.661 (12)
-     - 0.676 to 1.115 (4)
-     - 0.712 / 2.004
+     - 1.859
+     - 1.974 / 1.744
+     - 1.575 to 2.124 (4642)
+     - 1.338 to 1.668 (12)
+     - 0.699 to 1.110 (4)
+     - 0.735 / 2.023
    * - fast_1p32V_m40C
      - min
-     - 1.278
-     - 1.362 / 1.194
-     - 1.089 to 1.454 (4642)
-     - 0.914 to 1.145 (12)
-     - 0.471 to 0.785 (4)
-     - 0.496 / 1.385
+     - 1.277
+     - 1.359 / 1.194
+     - 1.079 to 1.473 (4642)
+     - 0.911 to 1.151 (12)
+     - 0.493 to 0.782 (4)
+     - 0.519 / 1.403
 
-The reference register of the ``func`` budgets is ``u_lists.u_list1_1.data_pin[22]$_DFF_P_/CLK`` at the slow corner.
+The reference register of the ``func`` budgets is ``u_collector.queue_valid[15]$_SDFFE_PN0P_/CLK`` at the slow corner.
 
 .. end generated clock
 
-Sign-off in run P25R measured a mean arrival of 2.936 ns at slow, 1.862 ns
-at typical and 1.279 ns at fast on its own extraction. The constraints assume
+Sign-off in run P27 measured a mean arrival of 2.935 ns at slow, 1.861 ns
+at typical and 1.278 ns at fast on its own extraction. The constraints assume
 a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and a
 ``sg13g2_buf_4`` driving ``clk``.
 
@@ -960,7 +959,7 @@ to 11 through the top's own flops. Every ``scan_in`` pin is on the north edge
 and every ``scan_out`` pin on the south edge.
 
 .. begin generated scan
-.. written by scripts/integration_tables.py from the scan-chain reports of both levels of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from the scan-chain reports of both levels of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -1036,7 +1035,7 @@ and every ``scan_out`` pin on the south edge.
 In ``shift`` both ``test_mode`` and ``scan_en`` are held at 1 and ``clk`` is
 the shift clock at 40 ns. ``test_mode`` opens every clock gate through its
 test enable and hands ``rst_n`` to every register. In operation both are held
-at 0. The shift simulation of run P25C (``check-top-scan``) shifted all twelve
+at 0. The shift simulation of run P27 (``check-top-scan``) shifted all twelve
 chains through the final netlists.
 
 
@@ -1049,7 +1048,7 @@ reaches a pin of the block. The table gives the ties as they stand in the
 hand-off netlist.
 
 .. begin generated ties
-.. written by scripts/integration_tables.py from the top's hand-off netlist of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off netlist of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -1109,7 +1108,7 @@ clock gates. All four tile instances use one tile view, so one figure covers
 all four.
 
 .. begin generated register_file
-.. written by scripts/integration_tables.py from the tile's register-file report of P25; edit the script, not the table
+.. written by scripts/integration_tables.py from the tile's register-file report of P27; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -1139,10 +1138,10 @@ Register-file flops behind clock gates: 624 of 624 (100.0%, PASS).
 Power
 =====
 
-Sign-off in run P25R gave 115.4 mW at the typical corner. The activity came
+Sign-off in run P27 gave 115.4 mW at the typical corner. The activity came
 from the bench's ``workload`` run (``+test=workload +seed=1``, 30.6 us) on the
 final netlist at 7.5 ns, simulated without cell delays, so glitch power is
-left out. Each tile counted with the 13.96 mW of its own sign-off (P25).
+left out. Each tile counted with the 13.96 mW of its own sign-off (P27).
 
 .. list-table::
    :header-rows: 1
@@ -1174,7 +1173,7 @@ Not checked at this level
   block's area within those rules.
 * DRC and LVS inside the tiles and the SRAMs, which sign-off at this level
   treats as black boxes. The tile passed its own DRC, with the kit's extra
-  rules, and its LVS in run P25, and the SRAMs are the kit's.
+  rules, and its LVS in run P27, and the SRAMs are the kit's.
 
 
 Known weaknesses
@@ -1197,8 +1196,8 @@ Known weaknesses
        and 198 after 256
    * - DR-12 SRAM clock tap (open)
      - the slow corner
-     - the SRAM clock pins are 0.492 to 0.703 ns ahead of the top's median
-       register arrival in run P25, against the planned 0.8 ns, so 717
+     - the SRAM clock pins are 0.482 to 0.703 ns ahead of the top's median
+       register arrival in run P27, against the planned 0.8 ns, so 730
        delay cells on the SRAM inputs hold them
    * - hand-off SDC per corner
      - reading one file at another corner

@@ -450,10 +450,10 @@ registers loses time on its read path, the longest at the SRAM, and adds to
 its input hold. A lead beyond the SRAM's largest input hold time in its
 Liberty view gains no hold and takes the same time from the input setup, which
 makes that time the ceiling. The lead of about 0.8 ns at slow that DR-12 plans
-is not one of these limits. On the routed top of run P25 the taps reached
-0.492 to 0.703 ns ahead of the top's median of 3.103 ns at slow, and hold
-repair put 717 delay cells (11,708 um2) on the SRAM inputs, of 1,669 in the
-top (release 1.0, run P23: 0.569 to 0.711 ns, 606 of 1,580; run P18C on the
+is not one of these limits. On the routed top of run P27 (release 1.1) the taps
+reached 0.482 to 0.703 ns ahead of the top's median of 3.101 ns at slow, and
+hold repair put 730 delay cells (11,921 um2) on the SRAM inputs, of 1,681 in
+the top (run P25: 0.492 to 0.703 ns, 717 of 1,669; release 1.0, run P23: 0.569 to 0.711 ns, 606 of 1,580; run P18C on the
 previous outline: 0.546 to 0.729 ns, 799 of 1,727). The plan set out to avoid 1,200 to 2,000 such cells, so the short lead
 leaves a large share of them, and DR-12 stays open.
 

@@ -80,8 +80,15 @@ from that stage's database passed the stricter deck::
 
    PASS antenna_strict: no marker in 31 rules on pi0_veto (Ant.b 200, Ant.d 20)
 
-The final stage and the routed ECO, which add their own cells and rounds of
-repair, were not run on it, and no ``make signoff`` has run the fix.
+Run P26F continued that copy through the final stage, the routed ECO and
+the GDS, and the stricter deck passed its GDS too (1,052 s). The release run
+P27 (``make signoff`` from a clean clone of 4d3afb9, which removed the row
+``top_antenna_strict``) rebuilt the same top, with P26T's route-stage wire
+length and P26F's GDS SHA-256, and its check passed inside ``make signoff``
+(953 s)::
+
+   PASS antenna_strict: no marker in 31 rules on pi0_veto (Ant.b 200, Ant.d 20)
+   PASS top_antenna_strict
 
 The same runs showed that ``repair_antennas`` returns true even when it
 finds no violation, so the antenna loop of ``route_in_detail`` always runs
