@@ -618,7 +618,7 @@ standard-cell area of the level without macros and fill.
      - 13 min (one thread)
    * - P23
      - both
-     - f73f1b1 (release 1.0), ``make signoff`` from a clean clone beside the project's folder, the release run; record ``release_run.txt``
+     - f73f1b1 (release 1.0), ``make signoff`` from a clean clone beside the project's folder, the release run; record ``release_1_0_run.txt``
      - ran to its end, exit status 0: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), lock and record compared at both; both levels' hand-off views; every project check passed and each fault case failed as it should
      - tile +0.889 signoff; top +0.217 signoff (the routed ECO's report +0.081)
      - 0
@@ -726,6 +726,50 @@ standard-cell area of the level without macros and fill.
      - 0 antenna markers
      - 1,176 um2 more than P25's route stage
      - route stage 2,456 s
+   * - P26F
+     - ``pi0_veto``
+     - P26T's copy, continued: the final stage, the routed ECO and the GDS (``make LEVEL=pi0_veto gds``), then ``signoff run --only timing,power,size,routing,record`` with its own ``--out`` (the lock not compared, since the copy lies outside the project's folder) and the stricter antenna deck (``make LEVEL=pi0_veto check-antenna-strict``), beside run P27; P27's route stage came out with the same wire length (2,308,680 um), so P26F foretells P27's top
+     - final stage 2,785 s, routed ECO clean; sign-off PARTIAL with 12 checks passed, the record among them (11 of 11 figures within 2%); stricter antenna deck passed, no marker in 31 rules (1,052 s); GDS SHA-256 f054d69f...
+     - final stage -1.038, routed ECO +0.151 (slow); signoff +0.327
+     - 0
+     - signoff +0.085 (fast)
+     - 0 (sign-off routing)
+     - 0 antenna markers (stricter deck)
+     - wire 2,347,700 um (signoff); 115.44 mW
+     - about 1 h 40 min
+   * - P27
+     - both
+     - 4d3afb9 (release 1.1), ``make signoff`` from a clean clone beside the project's folder, the release run, 07:38 to 11:10 UTC; record ``release_1_1_run.txt``
+     - ran to its end, exit status 0: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), lock and record compared at both, the kit's extra DRC rules included (tile 350 s, top 1,547 s); both levels' hand-off views; every project check passed and each fault case failed as it should; stricter antenna deck passed on both GDS files (tile 234 s, top 953 s); the top's GDS equal to P26F's; excerpts ``pair_tile_signoff.txt`` and ``pi0_veto_signoff.txt``
+     - tile +0.887 signoff; top +0.327 signoff (routed ECO +0.151, final stage -1.038); flat func +0.150 / +1.979 / +2.619 at slow / typ / fast
+     - 0
+     - tile +0.083, top +0.085 signoff (fast); flat func +0.165 / +0.092 / +0.035
+     - 0 (sign-off routing)
+     - 0 (sign-off DRC with the extra rules, stricter antenna deck)
+     - tile 264,336 (49.8%); top 613,753 (51.6%); wire 2,347,671 um; 115.44 mW; IR drop 0.114% (VDD), 0.113% (VSS)
+     - 3 h 32 min (tile route 1,021 s; top route 2,217 s, final 2,700 s, routed ECO 1,274 s)
+   * - P27L
+     - both
+     - P27's clone and build, ``signoff run --release`` at each level with its own ``--out``, after ``make signoff`` had ended
+     - tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), lock and record compared; the kit's extra DRC rules not run at a release of over 10,000 cells, as the tool says (P27 ran them); the top's ``levels`` item passed with the tile's report of P27
+     - same figures as P27
+     -
+     -
+     -
+     -
+     -
+     - tile about 5 min (6 jobs), top about 12 min (8 jobs), side by side
+   * - P27H
+     - both
+     - P27's databases (``7_eco`` of the top, ``7_final`` of the tile), read only; ``scripts/cell_census.tcl`` and ``scripts/sram_hold_cells.tcl``; record ``p27_census.txt``. Also the generated tables of the integration reference from P27's hand-off (``scripts/integration_tables.py``), and the hand-off manifests of P27 against release 1.0's (``scripts/handoff_changes.py``, record ``handoff_1_1.txt``; the top's 1.0 manifest written again by ``make LEVEL=pi0_veto handoff`` in P24's clone, whose top GDS equals P23's)
+     - top 34,469 placed cells (fill left out), 4 ``pair_tile`` instances and 12 SRAMs by name; tile 20,512 cells; 116,517 over both levels; 730 hold cells (11,921 um2) on SRAM inputs of 1,681; all 16 hand-off views of each level changed from 1.0
+     -
+     -
+     -
+     -
+     -
+     - top 34,469 cells; tile 20,512 cells
+     - a few minutes
    * - B1
      - bench
      - cae67b6, then 06ebb72
@@ -742,14 +786,16 @@ Records of these runs are in ``tile_placement.rst``, ``tile_route.rst``,
 ``top_outline_52.rst``, ``clock_tree.rst``,
 ``top_floorplan.rst``, ``crowded_sector.rst``, ``top_route.rst``,
 ``top_eco.rst`` and ``top_antenna.rst`` (P24, P25 and P25C);
-``p25_census.txt`` holds the census of P25H; ``release_run.txt`` (written by
-``scripts/release_record.sh``) records the release run P23 and its
-``--release`` runs P23L, ``release_census.txt`` (written by the two scripts
-that it names) the cell census and SRAM hold-cell count of P23H, and
-``pair_tile_signoff.txt`` (the tile's sign-off in P25) and
-``pi0_veto_signoff.txt`` (the top's in P25R) are written by
+``p25_census.txt`` and ``p27_census.txt`` hold the censuses of P25H and
+P27H; ``release_1_0_run.txt`` and ``release_1_1_run.txt`` (written by
+``scripts/release_record.sh``) record the release runs P23 and P27 with their
+``--release`` runs P23L and P27L, ``release_census.txt`` (written by the two
+scripts that it names) the cell census and SRAM hold-cell count of P23H,
+``handoff_1_1.txt`` (written by ``scripts/handoff_changes.py``) every
+hand-off view of 1.1 against 1.0, and
+``pair_tile_signoff.txt`` and ``pi0_veto_signoff.txt`` (both levels' sign-off in P27) are written by
 ``scripts/signoff_excerpt.sh``. The pictures are ``pair_tile_route.png`` and
-``pi0_veto_route.png`` (P25's builds), both routed and written by the flow's
+``pi0_veto_route.png`` (P27's builds), both routed and written by the flow's
 GDS step,
 ``pi0_veto_p8_route_stage.png`` (P8's routed route-stage database, before
 its ECO stage, written by ``scripts/stage_picture.py`` from a DEF of

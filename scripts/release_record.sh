@@ -1,6 +1,6 @@
 #!/bin/bash
 # Writes the record of a release run that runs/ keeps:
-#   scripts/release_record.sh CHECKOUT MAKE_LOG EXIT_STATUS "WHAT RAN" RELEASE_REPORT... > runs/release_run.txt
+#   bash scripts/release_record.sh CHECKOUT MAKE_LOG EXIT_STATUS "WHAT RAN" RELEASE_REPORT... > runs/release_X_Y_run.txt
 # CHECKOUT is the clean checkout that ran make signoff, MAKE_LOG that command's output, EXIT_STATUS
 # its exit status, and each RELEASE_REPORT the output of one signoff run --release in it.
 # The record gives the stage times and GDS SHA-256 of both levels, every verdict line of the make

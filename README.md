@@ -11,47 +11,51 @@ the collector.
 
 <img src="runs/pi0_veto_route.png" alt="routed pi0_veto" width="600">
 
-The routed top of run P25 (4262.88 x 1065.96 um), the tiles filling the two
-end columns of the SRAM spine.
+The routed top of run P27, the release run of 1.1 (4262.88 x 1065.96 um),
+the tiles filling the two end columns of the SRAM spine.
 
-## Release 1.1, not yet made
+## Release 1.1
 
-Release 1.1 adds antenna figures to both hand-off LEFs, so that the top and
-the chip see the gates and diffusion behind every pin, and drops the 717
-diodes that release 1.0 put blindly at the tile pins. Antenna repair works to
-limits 10% under the kit's. `make signoff` now runs the stricter antenna deck
-on both levels' GDS and the kit's extra DRC rules at both levels, and
-`make proofs` answers the ten mutants that the benches leave. The RTL is
-unchanged.
+Release 1.1 is commit 4d3afb9. Its release run, P27, was `make signoff` from
+a clean clone of that commit beside the project's folder, so that sign-off
+compared the lock, on 2026-12-27 (07:38 to 11:10 UTC, exit status 0, record
+in [runs/release_1_1_run.txt](runs/release_1_1_run.txt)). Both levels were
+rebuilt from the committed files and ended `SIGNOFF PASS`: `pair_tile` with
+29 checks and `pi0_veto` with 31, the kit's extra DRC rules included, lock
+and record compared at each. Every project check passed, the stricter
+antenna deck on both GDS files among them, and each deliberate fault case
+failed as it should. In the same clone, after `make signoff` had ended,
+`signoff run --release` (run P27L) ended `SIGNOFF PASS` at both levels,
+`pair_tile` with 29 checks and `pi0_veto` with 31, lock and record compared.
+At a release of over 10,000 cells the tool does not run the kit's extra DRC
+rules, and says so; `make signoff` ran them at both levels.
 
-Its candidate run, P25, was `make signoff` from a clean clone of d97bc74
-beside the project's folder (2026-12-27, 02:40 to 05:31 UTC). The tile ended
-`SIGNOFF PASS` (29 checks, the extra DRC rules included, lock and record
-compared) and passed every tile check, the stricter deck among them. The top
-was built through its views, and every check before its sign-off passed.
-Its sign-off failed on the record alone, since the wire length without those
-diodes came out 2.0% under the recorded figure, and `make` stopped there.
-Run P25R renewed the top's record on the same build (`SIGNOFF PASS`, 30
-checks, commit c189fc3). The rest of the recipe, run by hand on P25's build
-(run P25C), passed every check but one. The stricter deck fails the top at
-one tile input (`win_hi[2]` of `u_tile3`, ratio 1575.66 against 200),
-because the tile's LEF states the diffusion of a diode that joins the pin
-only through Metal4 ([runs/top_antenna.rst](runs/top_antenna.rst)). So no
-clean `make signoff` of the candidate has ended, and `signoff run --release`
-has not run. Release 1.0 stays the released design.
+What changed from 1.0, with the RTL unchanged:
 
-After P25 the abstracts state no diffusion on an input pin, so that the
-level above protects its own wiring to it. Trial P26T ran the top with that
-tile LEF from its floorplan through its route stage, and a GDS of that stage
-passed the stricter deck with no marker. The final stage, the routed ECO and
-`make signoff` have not run the change.
+- Both hand-off LEFs carry antenna figures on every signal pin (gate area,
+  diffusion, partial metal and cut areas), derived from the routed database
+  by the abstract step. An input states no diffusion, so that the level above
+  protects its own wiring to it. The top's sign-off antenna check now reads
+  the tile inputs through these figures.
+- The 717 diodes that 1.0 put blindly at the tile pins are gone. Antenna
+  repair works to limits 10% under the kit's. At its route stage the top
+  put in 450 diodes and 189 jumpers where its repair found them needed
+  (counted in trial P26T, whose route stage P27 repeats with the same wire
+  length).
+- `make signoff` runs the stricter antenna deck on both levels' GDS, held to
+  the kit's ratio of 200, and the kit's extra DRC rules at both levels.
+- `make proofs` answers the ten mutants that the benches leave (run M1).
+- Every hand-off view of both levels changed, since the tile's antenna
+  repair changed its layout and the top's followed
+  ([runs/handoff_1_1.txt](runs/handoff_1_1.txt), the manifests compared view
+  by view). The GDS SHA-256 are in the release record.
 
 ## Release 1.0
 
 Release 1.0 is commit f73f1b1. Its release run, P23, was `make signoff` from
 a clean clone of that commit beside the project's folder, so that sign-off
 compared the lock, on 2026-12-26 (18:12 to 21:13 UTC, exit status 0, record
-in [runs/release_run.txt](runs/release_run.txt)). Both levels were rebuilt
+in [runs/release_1_0_run.txt](runs/release_1_0_run.txt)). Both levels were rebuilt
 from the committed files and ended `SIGNOFF PASS`: `pair_tile` with 29
 checks and `pi0_veto` with 31, lock and record compared at each. Every
 project check passed, and each of their deliberate fault cases failed as it
@@ -65,52 +69,51 @@ rules passed on both with no marker.
 
 ## Status
 
-The figures below come from the candidate run P25 (commit d97bc74), with
-the top's sign-off figures from P25R and the top's checks after its
-sign-off from P25C, all on one build. The layouts keep release 1.0's
-outlines ([runs/top_outline_52.rst](runs/top_outline_52.rst)). The RTL is
-frozen at commit 6671655 (the specification, section RTL freeze). Release
-1.0's figures are in [runs/release_run.txt](runs/release_run.txt).
+The figures below come from the release run P27 (commit 4d3afb9) and its
+build. The layouts keep release 1.0's outlines
+([runs/top_outline_52.rst](runs/top_outline_52.rst)). The RTL is frozen at
+commit 6671655 (the specification, section RTL freeze). Release 1.0's
+figures are in [runs/release_1_0_run.txt](runs/release_1_0_run.txt).
 
-The design is at full size, counted on P25's databases by
-`scripts/cell_census.tcl` (run P25H,
-[runs/p25_census.txt](runs/p25_census.txt)). The top holds the tiles
+The design is at full size, counted on P27's databases by
+`scripts/cell_census.tcl` (run P27H,
+[runs/p27_census.txt](runs/p27_census.txt)). The top holds the tiles
 `u_tile0` to `u_tile3`, the SRAMs `u_feeder.u_gain0` and `u_gain1` (256x16),
 `u_feeder.u_theta` and `u_phi` (256x32) and `u_lists.u_list0_0` to
-`u_list3_1` (256x48), and 34,159 placed cells of its own (fill left out).
-Each tile has 20,512, so 116,207 over both levels. Every sign-off named here
+`u_list3_1` (256x48), and 34,469 placed cells of its own (fill left out).
+Each tile has 20,512, so 116,517 over both levels. Every sign-off named here
 ran both modes, `func` and `shift`, at the slow, typical and fast corners.
 
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Window period | at most 72 cycles | 72 | bench `workload`; P25 (signoff) |
-| Window latency | at most 160 cycles, under the interface's condition | 150 (`workload`); 217 and 342 cycles after one-sector windows of 131 and 256 clusters, outside the condition (case `long_window`, design review CR-3, open) | P25 (signoff); bench commit ec26816 |
-| Coverage | lines and branches at least 90% | top bench lines 100%, branches 99.2%; tile 100% and 100% | P25 (signoff, both levels) |
-| Tile setup, slow corner | WNS >= 0 | +0.887 ns (signoff, max RC) | P25 |
-| Tile hold, every corner | >= 0 | +0.083 ns (signoff, fast) | P25 |
-| Register-file read slack (tile) | >= 0 | +2.501 ns slow, +4.337 ns typical, +5.387 ns fast, each on its corner's extraction; one figure for the four instances, which share the tile's view | P25 (`tile-targets-corners`) |
-| Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | P25 |
-| Tile utilization | 50% within a point | 49.8% (264,336 um2 of routed cells over 531,311 um2 of rows) | P25 (`check-floorplan-routed`) |
-| Tile outline | die area at most 566,400 um2 | 1109.76 x 510.30 um, 566,311 um2 | P25 (signoff goal) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the kit's extra DRC rules included, lock and record compared | P25; [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
-| Top setup, slow corner | WNS >= 0 | +0.240 ns (signoff, max RC, func), TNS 0; the flow's report of the routed ECO +0.091 ns | P25R (signoff); the routed ECO's report in P25's build |
-| Top hold, every corner | >= 0 | +0.049 ns at fast (signoff, func and shift), +0.097 ns typical, +0.168 ns slow | P25R |
-| Top slew, load and fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew an SRAM address pin at 0.408 ns against 0.595 ns at slow | P25R |
-| Top clock-pin slew | 150 ps at typical | 81.7 ps | P25R |
-| Top DRC, LVS, routing, antennas | clean | pass (DRC with the kit's extra rules, without the density rules, tiles and SRAMs as black boxes, the tile's own sign-off read); the antenna check reads the tiles' inputs through their LEF figures | P25, P25R |
-| Antennas, stricter deck on the GDS | cumulative ratio at most 200 | tile pass; top: P25 failed at one tile input (1575.66), fixed by inputs stating no diffusion; trial P26T's route stage passed | P25 (tile), P25C and P26T (top) |
-| Top function after layout | gatesim, equivalence, RTL check | pass | P25R |
-| Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.4 mW at typical on the workload; top 0.119% (VSS), tile 0.086% (VSS) | P25R, P25 (tile) |
-| Current density, each supply net | DC limits of the technology LEF | top worst 0.311 of the limit (VDD Metal1), tile 0.203 (VDD Metal1) | P25, P25C (`check-current-density`) |
-| Scan shift, every chain | all chains shift | tile 2 of 2 chains (689 and 690 bits); top 12 of 12 chains through the four tiles; each check fails a cut chain | P25, P25C (`check-tile-scan`, `check-top-scan`) |
-| Four-state reset | no control output unknown after reset | pass | P25, P25C (`check-reset-four-state`) |
-| TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | P25, P25C (`check-topmetal2`) |
-| Flat timing across the hierarchy | setup and hold >= 0 in func and shift at every corner | func setup +0.091, +2.003 and +2.631 ns, hold +0.193, +0.098 and +0.053 ns at slow, typical and fast; shift setup at least +25.1 ns, hold +0.193, +0.098 and +0.053 ns; each check fails a bad input | P25C (`check-flat-timing`) |
-| Clock tree across the hierarchy | the specification's skew, tile and SRAM limits at every corner | pass in func and shift at every corner; at slow the top's registers 2.835 to 3.293 ns (skew 0.459 ns against 1.06 ns), each tile's skew 0.273 ns with medians 0.161 to 0.692 ns ahead of the top's, SRAM pins 0.492 to 0.703 ns ahead; the fault case fails a tile loaded with 4 pF | P25C (`check-clock-tree`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the kit's extra DRC rules included, lock compared, record written; P25's own sign-off failed the record alone (wire length 2.0% under) | P25R; [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
-| Top utilization | 52% within a point | 51.4% (611,246 um2 of routed cells over 1,188,905 um2 of free rows) | P25 (`check-floorplan-routed`) |
-| Top outline | 4:1 strip, die area at most 4,600,000 um2 | 4262.88 x 1065.96 um (4.00:1), 4,544,060 um2 | P25 (floorplan and signoff goal) |
-| Channels between tiles | at most 30 um | 22.68 um | P25 (`check-floorplan-routed`) |
+| Window period | at most 72 cycles | 72 | bench `workload`; P27 (signoff) |
+| Window latency | at most 160 cycles, under the interface's condition | 150 (`workload`); 217 and 342 cycles after one-sector windows of 131 and 256 clusters, outside the condition (case `long_window`, design review CR-3, open) | P27 (signoff); bench commit ec26816 |
+| Coverage | lines and branches at least 90% | top bench lines 100%, branches 99.2%; tile 100% and 100% | P27 (signoff, both levels) |
+| Tile setup, slow corner | WNS >= 0 | +0.887 ns (signoff, max RC) | P27 |
+| Tile hold, every corner | >= 0 | +0.083 ns (signoff, fast) | P27 |
+| Register-file read slack (tile) | >= 0 | +2.501 ns slow, +4.337 ns typical, +5.387 ns fast, each on its corner's extraction; one figure for the four instances, which share the tile's view | P27 (`tile-targets-corners`) |
+| Register-file flops behind clock gates | at least 90% | 100% (624 of 624) | P27 |
+| Tile utilization | 50% within a point | 49.8% (264,336 um2 of routed cells over 531,311 um2 of rows) | P27 (`check-floorplan-routed`) |
+| Tile outline | die area at most 566,400 um2 | 1109.76 x 510.30 um, 566,311 um2 | P27 (signoff goal) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the kit's extra DRC rules included, lock and record compared | P27; [runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) |
+| Top setup, slow corner | WNS >= 0 | +0.327 ns (signoff, max RC, func), TNS 0; the flow's report of the routed ECO +0.151 ns | P27 (signoff); the routed ECO's report in P27's build |
+| Top hold, every corner | >= 0 | +0.085 ns at fast (signoff, func and shift), +0.145 ns typical, +0.219 ns slow | P27 |
+| Top slew, load and fanout | Liberty and SDC limits | 0 pins over at every corner; worst slew an SRAM address pin at 0.402 ns against 0.595 ns at slow | P27 |
+| Top clock-pin slew | 150 ps at typical | 79.0 ps | P27 |
+| Top DRC, LVS, routing, antennas | clean | pass (DRC with the kit's extra rules, without the density rules, tiles and SRAMs as black boxes, the tile's own sign-off read); the antenna check reads the tiles' inputs through their LEF figures | P27 |
+| Antennas, stricter deck on the GDS | cumulative ratio at most 200 | no marker on the tile or the top; the fault layout fails | P27 (`check-antenna-strict`) |
+| Top function after layout | gatesim, equivalence, RTL check | pass | P27 |
+| Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.4 mW at typical on the workload; top 0.114% (VDD), tile 0.086% (VSS) | P27 |
+| Current density, each supply net | DC limits of the technology LEF | top worst 0.321 of the limit (VSS Metal1), tile 0.203 (VDD Metal1) | P27 (`check-current-density`) |
+| Scan shift, every chain | all chains shift | tile 2 of 2 chains (689 and 690 bits); top 12 of 12 chains through the four tiles; each check fails a cut chain | P27 (`check-tile-scan`, `check-top-scan`) |
+| Four-state reset | no control output unknown after reset | pass | P27 (`check-reset-four-state`) |
+| TopMetal2 | unused by the block | 0 shapes on TopMetal2 and TopVia2, tile and top | P27 (`check-topmetal2`) |
+| Flat timing across the hierarchy | setup and hold >= 0 in func and shift at every corner | func setup +0.150, +1.979 and +2.619 ns, hold +0.165, +0.092 and +0.035 ns at slow, typical and fast; shift setup at least +25.1 ns, hold +0.165, +0.092 and +0.035 ns; each check fails a bad input | P27 (`check-flat-timing`) |
+| Clock tree across the hierarchy | the specification's skew, tile and SRAM limits at every corner | pass in func and shift at every corner; at slow the top's registers 2.818 to 3.320 ns (skew 0.502 ns against 1.06 ns), each tile's skew 0.273 ns with medians 0.184 to 0.669 ns ahead of the top's, SRAM pins 0.482 to 0.703 ns ahead; the fault case fails a tile loaded with 4 pF | P27 (`check-clock-tree`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, the kit's extra DRC rules included, lock and record compared | P27; [runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) |
+| Top utilization | 52% within a point | 51.6% (613,753 um2 of routed cells over 1,188,905 um2 of free rows) | P27 (`check-floorplan-routed`) |
+| Top outline | 4:1 strip, die area at most 4,600,000 um2 | 4262.88 x 1065.96 um (4.00:1), 4,544,060 um2 | P27 (floorplan and signoff goal) |
+| Channels between tiles | at most 30 um | 22.68 um | P27 (`check-floorplan-routed`) |
 
 What is closed: the specification, interface reference, design review and
 integration reference, the reference model, the frozen RTL of both levels,
@@ -122,7 +125,7 @@ routed growth at 52%), with the kit's extra DRC rules and every target of the
 table met. Both LEFs carry antenna figures on every signal pin. The
 project's own checks each have a failing case, and `make handoff` writes
 every view from each level's last database with a SHA-256 manifest. Release
-1.0 is closed by its release run P23.
+1.0 is closed by its release run P23, and release 1.1 by P27.
 
 What is open is listed below, each a row of [signoff/pending](signoff/pending)
 with its full figures. CR-2 and CR-3 stay open under the interface's
@@ -133,13 +136,9 @@ condition.
 - `collector_long_window`: design review CR-3, the period slips once after a
   one-sector window of over 130 clusters (73 cycles after 131, 198 after 256).
 - `sram_clock_tap`: design review DR-12, the SRAM clock pins lead the top's
-  median by 0.492 to 0.703 ns, not 0.8 ns, and 717 of 1,669 hold cells sit
-  on the SRAM inputs (P25).
+  median by 0.482 to 0.703 ns, not 0.8 ns, and 730 of 1,681 hold cells sit
+  on the SRAM inputs (P27).
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
-- `release_1_1`: release 1.1 is not made. It needs one clean `make signoff`
-  of the commit whose abstracts state no diffusion on inputs, with the
-  top's stricter antenna deck passing inside it, and `signoff run --release` at both
-  levels.
 
 What was noticed and left as it is stands in [runs/README.rst](runs/README.rst),
 section Noticed and left. What the chip must check itself is given in the
@@ -183,12 +182,14 @@ not kept in git.
 
 The full sign-off reports are built in `build/signoff/LEVEL/` (`report.json`
 and each tool's log) and the flow's in `build/LEVEL/reports/`.
-[runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) (P25R) and
-[runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) (P25) are their
-excerpts (written by `scripts/signoff_excerpt.sh`), and
-[runs/release_run.txt](runs/release_run.txt) records P23's stage times, GDS
-SHA-256, every verdict line of `make signoff` with the fault cases marked,
-and the `--release` verdicts (written by `scripts/release_record.sh`). The
+[runs/pi0_veto_signoff.txt](runs/pi0_veto_signoff.txt) and
+[runs/pair_tile_signoff.txt](runs/pair_tile_signoff.txt) (both P27) are
+their excerpts (written by `scripts/signoff_excerpt.sh`), and
+[runs/release_1_1_run.txt](runs/release_1_1_run.txt) and
+[runs/release_1_0_run.txt](runs/release_1_0_run.txt) record the release runs
+P27 and P23: stage times, GDS SHA-256, every verdict line of `make signoff`
+with the fault cases marked, and the `--release` verdicts (written by
+`scripts/release_record.sh`). The
 table of runs and their records are in [runs/README.rst](runs/README.rst).
 
 ## Layout of the repository
