@@ -811,6 +811,17 @@ Noticed and left
 
 The following were noticed in the runs above and left as they are.
 
+* In the release run P27, flat timing (``check-flat-timing``) read the
+  worst hold at the fast corner as +0.035 ns in ``func`` and ``shift``
+  (P25: +0.053 ns), where the top's sign-off alone read +0.085 ns and the
+  tile's +0.083 ns. It passes, and it is the thinnest hold margin of
+  release 1.1. Its report lists the worst paths into and out of the tiles
+  (hold +0.276 and +0.076 ns), not the path behind the +0.035 ns, which was
+  not traced.
+* ``signoff run --release`` (P23L, P27L) leaves out the kit's extra DRC
+  rules at a release of over 10,000 cells, and says so. Those rules ran in
+  ``make signoff`` of the same build (P27: tile 350 s, top 1,547 s, no
+  marker).
 * In the release run P23, ``signoff run --release`` of the tile ran beside
   ``make signoff``, and the top's sign-off within ``make signoff`` then read
   the tile's verdict from that release report (``levels``: "build/signoff/
