@@ -815,9 +815,13 @@ The following were noticed in the runs above and left as they are.
   worst hold at the fast corner as +0.035 ns in ``func`` and ``shift``
   (P25: +0.053 ns), where the top's sign-off alone read +0.085 ns and the
   tile's +0.083 ns. It passes, and it is the thinnest hold margin of
-  release 1.1. Its report lists the worst paths into and out of the tiles
-  (hold +0.276 and +0.076 ns), not the path behind the +0.035 ns, which was
-  not traced.
+  release 1.1. The path is the input port ``in_valid`` to
+  ``u_feeder.word_valid`` (``report_checks`` at the end of
+  ``flat_timing.func.fast.txt``): the input's delay of 0 is taken from a
+  clock arrival of 1.118 ns, and the register's clock comes at 1.285 ns, so
+  the hold rests on the port's budget rather than on a path inside the
+  hierarchy; the worst paths into and out of the tiles hold by +0.276 and
+  +0.076 ns.
 * ``signoff run --release`` (P23L, P27L) leaves out the kit's extra DRC
   rules at a release of over 10,000 cells, and says so. Those rules ran in
   ``make signoff`` of the same build (P27: tile 350 s, top 1,547 s, no
