@@ -770,6 +770,17 @@ standard-cell area of the level without macros and fill.
      -
      - top 34,469 cells; tile 20,512 cells
      - a few minutes
+   * - M2
+     - both
+     - 4d3afb9 (release 1.1), ``make proofs`` in a clean clone, SBY with smtbmc and z3 or ABC; the RTL and ``formal/`` unchanged since M1
+     - exit status 0; every proof PASS and every failing case FAIL: the lanes' X check (62 s), tile mutants 20, 21, 26, 98, 100, 105 and 107 equal at the tile's ports (70 to 104 s each), top mutants 7 and 107 by the SRAM power intent on ``list_buffer``, top mutant 105 equal at the tile's ports for resets of four edges or more
+     -
+     -
+     -
+     -
+     -
+     -
+     - 17 min 32 s
    * - B1
      - bench
      - cae67b6, then 06ebb72

@@ -44,7 +44,9 @@ What changed from 1.0, with the RTL unchanged:
   length).
 - `make signoff` runs the stricter antenna deck on both levels' GDS, held to
   the kit's ratio of 200, and the kit's extra DRC rules at both levels.
-- `make proofs` answers the ten mutants that the benches leave (run M1).
+- `make proofs` answers the ten mutants that the benches leave (run M2 at
+  the release commit, 17 min 32 s: every proof PASS, every failing case
+  FAIL).
 - Every hand-off view of both levels changed, since the tile's antenna
   repair changed its layout and the top's followed
   ([runs/handoff_1_1.txt](runs/handoff_1_1.txt), the manifests compared view
@@ -102,6 +104,7 @@ ran both modes, `func` and `shift`, at the slow, typical and fast corners.
 | Top clock-pin slew | 150 ps at typical | 79.0 ps | P27 |
 | Top DRC, LVS, routing, antennas | clean | pass (DRC with the kit's extra rules, without the density rules, tiles and SRAMs as black boxes, the tile's own sign-off read); the antenna check reads the tiles' inputs through their LEF figures | P27 |
 | Antennas, stricter deck on the GDS | cumulative ratio at most 200 | no marker on the tile or the top; the fault layout fails | P27 (`check-antenna-strict`) |
+| Mutants | the benches catch them, or each survivor is answered | signoff's mutants check: top 96.7% (control 90%), tile 90% (control 80%), both bars met; the ten survivors (top 7, 105, 107; tile 20, 21, 26, 98, 100, 105, 107) each answered by an SBY proof that fails its bad case | P27 (signoff, both levels); M2 (`make proofs` at 4d3afb9) |
 | Top function after layout | gatesim, equivalence, RTL check | pass | P27 |
 | Top power and static IR drop | IR drop at most 2.0% (top), 1.0% (tile) | 115.4 mW at typical on the workload; top 0.114% (VDD), tile 0.086% (VSS) | P27 |
 | Current density, each supply net | DC limits of the technology LEF | top worst 0.321 of the limit (VSS Metal1), tile 0.203 (VDD Metal1) | P27 (`check-current-density`) |
