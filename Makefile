@@ -638,6 +638,9 @@ ci:
 
 # proofs on the mutants that the benches leave, outside CI
 include formal/tile.mk formal/top.mk
+
+# power breakdown of both routed levels on the workload, outside CI
+include scripts/power.mk
 .PHONY: proofs
 proofs:
 	status=0; $(MAKE) -k proofs-tile proofs-top || status=1; exit $$status
