@@ -576,6 +576,27 @@ check-clock-tree-fault:
 	test $$(grep -c "^PASS" build/faults/clock_tree.txt) -ge 6
 	echo "clock_tree failed the late tile clock as it should"
 
+# At most 100 hold cells on the SRAM inputs of the routed top, which the SRAM clock tap is to cover.
+.PHONY: check-sram-hold-cells check-sram-hold-cells-fault
+SRAM_HOLD_LIMIT := 100
+
+check-sram-hold-cells:
+	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
+	CHECK_DATABASE=$(TOP)/$(TOP_LAST).odb CHECK_LIMIT=$(SRAM_HOLD_LIMIT) $(OPENROAD) scripts/sram_hold_cells.tcl \
+	    | tee $(TOP)/reports/sram_hold_cells.txt
+	grep -q "^PASS sram_hold_cells:" $(TOP)/reports/sram_hold_cells.txt
+
+# a copy of the routed top with 101 more hold cells in front of SRAM inputs must fail the count
+check-sram-hold-cells-fault:
+	$(MAKE) LEVEL=pi0_veto $(if $(filter 7_eco,$(TOP_LAST)),eco,final)
+	mkdir -p build/faults
+	FAULT_SOURCE=$(TOP)/$(TOP_LAST).odb FAULT_TARGET=build/faults/sram_hold_cells.odb FAULT_COUNT=$$(( $(SRAM_HOLD_LIMIT) + 1 )) \
+	    $(OPENROAD) tests/cases/flow_add_sram_hold_cells.tcl > build/faults/sram_hold_cells_damage.log
+	if CHECK_DATABASE=build/faults/sram_hold_cells.odb CHECK_LIMIT=$(SRAM_HOLD_LIMIT) $(OPENROAD) scripts/sram_hold_cells.tcl \
+	    > build/faults/sram_hold_cells.txt; then echo "sram_hold_cells passed 101 more hold cells on the SRAM inputs"; exit 1; fi
+	grep -q "^FAIL sram_hold_cells:" build/faults/sram_hold_cells.txt
+	echo "sram_hold_cells failed the added hold cells as it should"
+
 # sign-off
 .PHONY: validate early early-top synth-top signoff ci
 validate:
@@ -615,6 +636,8 @@ signoff:
 	$(MAKE) check-flat-timing-fault
 	$(OWN_CHECK) clock_tree $(MAKE) check-clock-tree
 	$(MAKE) check-clock-tree-fault
+	$(OWN_CHECK) sram_clock_tap $(MAKE) check-sram-hold-cells
+	$(MAKE) check-sram-hold-cells-fault
 	$(OWN_CHECK) top_antenna_strict $(MAKE) LEVEL=pi0_veto check-antenna-strict
 
 early-top: synth-top

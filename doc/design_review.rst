@@ -255,3 +255,90 @@ Checked without a fault: output-position wrap at 4096, a queue place
 rewritten while still needed, reset in the middle of reading (87 reset
 points), a 3,000-cycle stall with every flag slot full, and the credits of
 skipped copies.
+
+Review of the power plan
+========================
+
+Release 1.2 gates almost every register group of both levels, rebuilds both
+clock trees of buffers sized for their loads and feeds the SRAM clock pins
+through chains of their own. The plan (the specification, sections Power and
+Clock tree) was reviewed before the RTL changes by a reviewer who had no part
+in it and was given only the requirements and the plan. The reviewer
+recomputed the hop, skew and SRAM hold figures from the kit's Liberty views
+(within 0.03 ns of the plan's), worked the gate enables through resets, test
+mode, back-to-back SRAM reads, odd window sizes and the tile schedule, and
+found no enable that misses a load. The findings below were fixed in the plan
+before the RTL changed, except PR-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The SRAM lead was aimed at the top's median, but the median now lies
+       behind gate and leaf while a wrapper's address registers hang on their
+       gate directly. ``u_list1_0`` tapped 0.75 ns ahead of the median leads
+       its address registers by only 0.35 ns at slow: address hold slack
+       -0.14 ns on 96 pins and ``A_REN`` -0.02 ns on 12, 108 delay cells
+       against the cap of 100.
+     - serious
+     - The tree balances every gated group, the wrappers' pin registers
+       among them, with the ungated registers. ``check-clock-tree`` reports
+       each SRAM's lead over its own pin registers beside the lead over the
+       median, and the hold cells on the SRAM inputs are counted on the
+       routed top and held to 100.
+     - ``check-clock-tree``, ``check-sram-hold-cells`` (fault case: 101 hold
+       cells added in front of SRAM inputs)
+   * - PR-2
+     - At the window's floor of 0.7 ns the list banks' data-in hold at slow
+       is +0.008 ns before the early derate and -0.027 ns after it, on all
+       384 list-bank data pins. The break-even lies at 0.76 to 0.78 ns.
+     - minor
+     - The chains are aimed about 0.85 ns ahead of the median at slow; the
+       routed window stays 0.7 to 1.0 ns, and the hold-cell count catches a
+       pin class that the lead leaves uncovered.
+     - ``check-sram-hold-cells``
+   * - PR-3
+     - ``out_ready`` drives the gates of ``out_data``, ``staged_*``,
+       ``own_sent`` and ``head_block`` through ``send_record`` and ``move``,
+       since the next record must enter ``out_data`` at the edge that takes
+       the last one, while the plan said every enable came from registers.
+     - minor
+     - The plan lists the enables that come from ports, with their input
+       delays and budgets (about 2.9 ns after ``out_ready``).
+     - sign-off timing of the top, func mode, every corner
+   * - PR-4
+     - With ``test_mode`` as every gate's test enable, every gate is open in
+       scan capture, so no fault in an enable cone is observed by scan (a
+       stuck-at 0 on ``out_data``'s enable passes every pattern).
+     - minor
+     - Open. The fix drives every gate's test enable from ``scan_en``, which
+       leaves the tile's ``test_mode`` port with no load, so that port, both
+       levels' test constraints and the scan and reset benches change with
+       it. It is left for a later release; the enable cones are covered by
+       the functional bench as the register-file gates were in release 1.1.
+     - none
+   * - PR-5
+     - The register file's duty was given as 7.9% an entry, but an entry is
+       written once a window of 72 cycles, at most 1.4%.
+     - minor
+     - The figure is that of the sixteen entries together, as the breakdown
+       groups them; the plan says so.
+     - ``runs/power_baseline_1_1.txt``
+
+The reviewer also noted where the plan was silent, and the plan now says how
+each case goes: ``read_done`` is the register of ``A_REN`` delayed a cycle;
+the window's queue entry is written by the first step of its gap, which
+``count`` reads; ``head_block_after`` is read only at the next block move,
+16 moves later; the clear of ``copies`` falls in a ``tile_load`` cycle; the
+enables from ``ld0_valid``, ``ld1_valid`` and ``win_start`` have about 2.0 ns
+in the tile's budget. The skew between the ungated and gated port registers
+and the slew at the gates' outputs are left to sign-off's port timing and slew
+checks, and the spread of the top's registers, gated ones included, to
+``check-clock-tree``, since the reviewer estimated it at 0.40 ns at fast
+against the limit of 0.41 ns.

@@ -823,9 +823,20 @@ takes ``LEVEL`` runs on the tile unless told otherwise.
        mode and corner: insertion delay and skew from ``clk`` to the top's
        registers, to the SRAM clock pins and to each tile's registers, held
        to the limits of the specification (section Clocks, reset and test,
-       Clock tree). Figures go to ``clock_tree.txt``.
+       Clock tree). Every SRAM clock pin must lie 0.7 to 1.0 ns ahead of the
+       top's median at slow, and each SRAM's lead over its own pin registers
+       is reported beside it. Figures go to ``clock_tree.txt``.
      - ``check-clock-tree-fault``: 4 pF added to ``u_tile0``'s clock input in a
-       copy of the top's SPEF must fail that tile's lead on the top.
+       copy of the top's SPEF must fail that tile's lead on the top. The SRAM
+       window failed on the release 1.1 layout (0.482 to 0.703 ns).
+   * - ``check-sram-hold-cells``
+     - ``scripts/sram_hold_cells.tcl`` on the routed top: the delay cells
+       whose outputs reach an SRAM input through buffers and delay cells
+       alone, at most 100.
+     - ``check-sram-hold-cells-fault``: a copy of the routed top with 101
+       delay cells put in front of SRAM address and data pins
+       (``tests/cases/flow_add_sram_hold_cells.tcl``) must fail. The check
+       also failed on the release 1.1 layout (730 cells).
 
 At the top, the final database, netlist and SPEF that these checks read are
 those of the routed ECO (``7_eco.*``); at the tile they are ``7_final.*``.

@@ -443,19 +443,40 @@ clock-to-output of ``sg13g2_sdfrbpq_1``, less 5%. A tile whose registers are
 clocked ahead of the top's adds skew to the paths out of it, and takes the
 skew limit.
 
+Each level's tree is built of buffers sized for its loads: ``sg13g2_buf_4``
+on the leaves, each of which drives at most eight clock pins within 60 um,
+and ``sg13g2_buf_8`` above them at the top (``sg13g2_buf_4`` in the tile),
+with no net of the tree driving more than eight pins. Every clock gate is
+placed at the centroid of the flip-flops that it drives before the tree is
+built, and the tree to those flip-flops is built beneath it, so the gate is the
+root of its group's branch. The gates themselves are sinks of the level's
+tree, balanced with the registers.
+
 The SRAM clock pins are tapped from the tree ahead of the registers to cover
 the SRAM input hold, as design review DR-12 decided. Every SRAM clock pin must
 therefore lie ahead of the top's median, since a pin clocked after the
 registers loses time on its read path, the longest at the SRAM, and adds to
 its input hold. A lead beyond the SRAM's largest input hold time in its
 Liberty view gains no hold and takes the same time from the input setup, which
-makes that time the ceiling. The lead of about 0.8 ns at slow that DR-12 plans
-is not one of these limits. On the routed top of run P27 (release 1.1) the taps
-reached 0.482 to 0.703 ns ahead of the top's median of 3.101 ns at slow, and
-hold repair put 730 delay cells (11,921 um2) on the SRAM inputs, of 1,681 in
-the top (run P25: 0.492 to 0.703 ns, 717 of 1,669; release 1.0, run P23: 0.569 to 0.711 ns, 606 of 1,580; run P18C on the
-previous outline: 0.546 to 0.729 ns, 799 of 1,727). The plan set out to avoid 1,200 to 2,000 such cells, so the short lead
-leaves a large share of them, and DR-12 stays open.
+makes that time the ceiling. Each SRAM clock pin is fed from a buffered branch
+of the register tree, never from behind a gate, through a buffer chain of its
+own that is sized after the register tree is built. The SRAM's input hold is
+set by its own pin registers, which launch its address, data, mask and
+enables, and the list banks' data inputs need about 0.78 ns of lead at slow
+once the early derate is counted. The chain is therefore aimed about 0.85 ns
+ahead of the top's median at slow, and the tree balances every gated group,
+the wrappers' pin registers among them, with the ungated registers, so that
+no pin register of an SRAM is clocked far ahead of the median. On the routed
+top every SRAM clock pin must lie 0.7 to 1.0 ns ahead of the top's median at
+slow (``check-clock-tree`` fails outside that range and also reports each
+SRAM's lead over its own pin registers), hold repair may put at most 100
+delay cells on the SRAM inputs (``check-sram-hold-cells``), and the SRAM
+input setup must be met at every corner. On the routed top of
+run P27 (release 1.1) the taps, each a single buffer on the nearest tree net,
+reached only 0.482 to 0.703 ns ahead of the top's median of 3.101 ns at slow,
+and hold repair put 730 delay cells (11,921 um2) on the SRAM inputs, of 1,681
+in the top (run P25: 0.492 to 0.703 ns, 717 of 1,669; release 1.0, run P23:
+0.569 to 0.711 ns, 606 of 1,580).
 
 The hop figures were timed with OpenSTA 3.1.0 on the kit's Liberty views,
 with 5 fF on each net and a 50 ps clock slew. The SRAM figure is the largest
@@ -488,6 +509,385 @@ with 5 fF on each net and a 50 ps clock slew. The SRAM figure is the largest
      - 0 to 1.38
      - 0 to 0.93
      - 0 to 0.64
+
+
+Power
+=====
+
+Sign-off judges the block's power at the typical corner on the testbench's
+``workload`` run, one window every 72 cycles, from the routed netlists with
+their extracted parasitics. Release 1.1 drew 115.4 mW there (run P27). The
+power breakdown of ``scripts/power_breakdown.sh`` splits the same figure by
+instance and by cell group on the release 1.1 layout (runs/power_baseline_1_1.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (release 1.1)
+     - Power (mW)
+   * - Four tiles
+     - 56.9
+   * - Top, clock network
+     - 21.2
+   * - Top, flip-flops
+     - 21.4
+   * - Top, combinational
+     - 8.5
+   * - Twelve SRAMs
+     - 8.9
+
+Two causes account for most of it. The clock trees of both levels are built
+of ``sg13g2_buf_16`` alone, 1,255 in the top and 418 in each tile, which draw
+about 44 mW on leaves of eight flip-flops. And only the register file, the
+collector's queue, marks, starts and slots and the sequencer's window queue
+were gated: 1,644 of the top's 4,642 flip-flops and 624 of each tile's 1,347.
+A flip-flop of the top that loads no new value still draws about 5.5 uW on its
+clock pin. Release 1.2 aims at 104 mW at most, 10% under release 1.1. It
+builds both trees of buffers sized for their loads (section Clock tree), which
+in trial runs on the release 1.1 layout took a tile's tree from 5.81 to
+2.28 mW on the workload and halved the top's (36.4 to 18.7 mW at the clock
+tree stage, every gate counted open), and gates the registers as below. The smaller trees and the gates change the routed growth on which both
+outlines rest, so the growth allowances are derived again from trial runs of
+release 1.2 (floorplan document).
+
+Clock gating
+------------
+
+A register group is the set of flip-flops of one register of the RTL. Its
+duty is the share of the workload's cycles in which it takes a new value,
+measured on the release 1.1 layout. Every group of eight or more flip-flops
+whose duty is under 90% is clocked through a ``clock_gate`` of its own:
+
+* The gate's enable is the group's load condition. The gate replaces the
+  group's enable multiplexer, so the group loads at every edge of its gated
+  clock.
+* A group with a synchronous reset has ``~rst_n`` in its enable, so that the
+  reset is clocked in as before. A group without reset needs no such term.
+* A register that the RTL loads in every cycle, although its readers use it
+  only in the cycles marked by a valid, takes that valid as its load
+  condition. In the cycles that it skips it keeps its previous value, which
+  no reader uses. The tables give each such valid.
+* Every gate's test enable is ``test_mode``. In scan shift and in test mode
+  every gate is open, so no scan chain passes a closed gate and the reset
+  bypass reaches every register.
+* Each gate is placed at the centroid of the flip-flops that it drives, and
+  the tree to them is built beneath it. The top's tree drives the gates as it
+  drives registers.
+* The enable is timed at the gate's latch against the gate's own clock, which
+  arrives ahead of the group's flip-flops by the depth of the tree beneath the
+  gate. Most enables come from registers of the same level. The exceptions
+  come from ports, and their budget is the period less the port's input delay,
+  the 0.25 ns setup uncertainty, the gate's lead over its flip-flops (0.4 to
+  0.7 ns at slow) and the gate's setup. The feeder's input register and table
+  pins take ``in_valid`` and ``in_data`` (3.0 ns input delay, about 3.3 ns
+  left), and the collector's ``out_data``, ``staged_*``, ``own_sent`` and
+  ``head_block`` gates take ``out_ready`` through ``send_record`` and
+  ``move`` (3.4 ns, about 2.9 ns left), since a record must follow the one
+  taken in the same cycle to sustain the window rate. The tile's input
+  registers take ``ld0_valid``, ``ld1_valid`` and ``win_start`` (4.5 ns in the
+  tile's budget, about 2.0 ns left). Sign-off times every such path.
+
+The SRAM wrappers follow the macro's own rules. The macro ignores its address
+while ``A_MEN`` is low and its data and bit mask while ``A_WEN`` is low, so the
+address pins load only for an access and the data and mask pins only for a
+write. ``A_WEN`` and ``A_REN`` are never both high, so the macro has no
+write-through and ``A_DOUT`` changes only after a read. The output register
+therefore loads only in the cycle that follows a read, marked by a new
+register ``read_done`` that is cleared by reset. It is the register of
+``A_REN`` delayed by one cycle, so for a request in cycle c, ``A_MEN`` and
+``A_REN`` are high in cycle c + 1, the macro reads at the edge that ends it,
+and the output register loads at the edge that ends cycle c + 2, as in
+release 1.1.
+
+.. list-table:: Gated register groups of the top
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flip-flops (RTL)
+     - Enable
+     - Duty 1.1
+   * - ``cluster_feeder``
+     - ``word``
+     - 40
+     - ``accept``
+     - 92.2%
+   * -
+     - ``entries``, ``own_records``, ``write_pointer``
+     - 111
+     - ``~rst_n | is_cluster``
+     - 62.8%
+   * -
+     - ``taken``
+     - 8
+     - ``~rst_n | is_cluster | taken != 0``
+     - 63.8%
+   * -
+     - ``free_entries``
+     - 72
+     - ``~rst_n | taken != 0 | credit_return != 0``
+     - 65.0%
+   * -
+     - placement stage k (``stage0`` to ``stage3``, ``raw0``, ``raw1``,
+       ``gain_bank0``, ``gain_bank1``)
+     - 44, 44, 31, 31
+     - ``is_cluster`` for stage 0, ``stage_valid[k-1]`` after it
+     - up to 94.4%
+   * -
+     - products (``energy_upper`` to ``z_part``)
+     - 146
+     - ``stage_valid[1]``
+     - 60.9 to 77.2%
+   * -
+     - sums (``energy_sum`` to ``z_sum``)
+     - 45
+     - ``stage_valid[2]``
+     - 60.9 to 77.1%
+   * -
+     - ``record``, ``own_*``, ``copy_sector``, ``copy_bank``, ``copy_address``
+     - 69
+     - ``stage_valid[3]``
+     - 56.2 to 84.9%
+   * - ``sram_256x16`` (2), ``sram_256x32`` (2), ``sram_256x48`` (8)
+     - ``address_pin``
+     - 8
+     - ``enable``
+     - 32.1 to 85.4%
+   * -
+     - ``data_pin``, ``mask_pin``
+     - 16, 64, 48
+     - ``enable & write``
+     - 52.4 to 92.1%
+   * -
+     - ``read_data``
+     - 16, 32, 48
+     - ``read_done``
+     - 15.4 to 62.4%
+   * - ``config_port``
+     - ``mass_lo``, ``mass_hi``, ``strip_width``
+     - 56
+     - ``~rst_n | word_write``
+     - 0 to 0.1%
+   * -
+     - each of the four status counters
+     - 16
+     - ``~rst_n`` or its count event
+     - 1.0 to 62.8%
+   * -
+     - ``request_address``, ``request_value``
+     - 28
+     - ``word_read``
+     - up to 93.2%
+   * -
+     - ``reply_address``, ``register_reply``
+     - 28
+     - ``read_valid[0]``
+     - 0.1%
+   * -
+     - each reply queue entry
+     - 28
+     - ``read_valid[1] & reply_tail == e``
+     - 0.0%
+   * - ``sector_crossbar``
+     - ``*_held``
+     - 69
+     - ``record_valid``
+     - 56.2 to 84.9%
+   * -
+     - ``write_enable``
+     - 8
+     - ``~rst_n | write_next != 0 | write_enable != 0``
+     - 63.8%
+   * -
+     - ``write_address``, ``write_data``
+     - 224
+     - ``write_next != 0``
+     - 73.1 to 84.9%
+   * - ``window_sequencer``
+     - ``pending_lo``, ``pending_hi``
+     - 32
+     - ``close_valid``
+     - 0.0%
+   * -
+     - ``count``
+     - 20
+     - ``step == 1``
+     - 0.2%
+   * -
+     - ``load_valid``
+     - 8
+     - ``~rst_n | load_step | load_valid != 0``
+     - 2.0%
+   * -
+     - ``load_pointer``
+     - 64
+     - ``~rst_n | step == STEP_LOAD_LAST``
+     - 1.0%
+   * -
+     - ``load_address``
+     - 64
+     - ``load_step``
+     - 17.7%
+   * -
+     - ``win_count``
+     - 20
+     - ``~rst_n | step == STEP_TILE_FIRST``
+     - 0.0%
+   * -
+     - ``win_lo``, ``win_hi``
+     - 32
+     - ``~rst_n | start``
+     - 0.0%
+   * - ``veto_collector``
+     - ``copies``
+     - 20
+     - ``~rst_n | tile_load``
+     - 5.4%
+   * -
+     - ``next_start``
+     - 12
+     - ``~rst_n | capture_end``
+     - 1.0%
+   * -
+     - each sector reader (``window``, ``pair``, ``position``, ``present``,
+       ``second``, ``copy``, ``done``)
+     - 29
+     - ``~rst_n | advance_pair | enter | present``
+     - 8.8 to 14.9%
+   * -
+     - each read port's ``port_bank``, ``port_slot``, ``port_index``
+     - 10
+     - ``asking != 0``
+     - 60.6 to 63.6%
+   * -
+     - ``read_valid``, ``credit_return``
+     - 16
+     - ``~rst_n``, or ``grant``, ``step``, ``read_valid`` or
+       ``credit_return`` nonzero
+     - 58.4 to 59.0%
+   * -
+     - ``read_pointer``
+     - 64
+     - ``~rst_n | credit_return != 0``
+     - 56.8%
+   * -
+     - reads in flight, stage k
+     - 20
+     - ``port_valid != 0`` for stage 0, ``flight_valid[k-1] != 0`` after it
+     - 60.6 to 63.6%
+   * -
+     - ``head_block``, ``head_block_next``, ``head_block_after``
+     - 24
+     - ``~rst_n | move & head == 15``
+     - 3.9 to 4.0%
+   * -
+     - ``staged_*``
+     - 52
+     - ``move``
+     - 62.8%
+   * -
+     - ``own_sent``
+     - 11
+     - ``~rst_n | send_record``
+     - 62.8%
+   * -
+     - ``out_data``
+     - 48
+     - ``~rst_n | send_record | send_reply``
+     - 62.8%
+
+The collector's queue entries, marks, starts and flag slots and the
+sequencer's window queue keep their gates of release 1.1 (duty 0.1 to 3.9%).
+Three registers change how they load. ``head_block_after`` counts beside
+``head_block_next`` under the same gate instead of following it a cycle
+later. It differs from release 1.1 only in the cycle after a block move, and
+its one reader, the next block move, comes at least 16 moves later. The
+collector's ``copies`` are cleared by ``capture_first``, which is high only in
+a ``tile_load`` cycle, so their gate sees the clear. The sequencer's ``count``
+loads at the first step of a window's gap. It is read only from the load's
+first step to the tile load's last, and the window's queue entry is written at
+the edge that ends the cycle of its ``close_valid``, which is at or before the
+edge that starts the gap, so step 1 reads the entry written. An assertion in
+``window_sequencer`` checks in every bench run that ``count`` equals its
+window's entries, limited to ``DEPTH``, in every step that reads it.
+
+Only one group of eight or more stays ungated. ``queue_valid`` of the
+collector (16 flip-flops, duty 67.6%) is sixteen one-bit registers, each with
+its own load condition, and a gate for each would cost what it saves. The
+groups of fewer than eight flip-flops (137 flip-flops in the top) stay on the
+ungated clock. The counts below are those of the synthesized netlist, in which
+synthesis has removed constant bits and kept the record bits that the
+crossbar's sectors share once. In all, 4,501 of the top's 4,654 flip-flops sit behind its 116
+gates (96.7%), against 1,644 of 4,642 in release 1.1. The register file keeps
+its 624 of 624.
+
+In the tile, the breakdown gives each tile's lanes 3.08 mW in their
+flip-flops, which take a new value in 58 to 60% of the workload's cycles,
+about 1 mW a tile in clock-pin power alone, and the input, window and flag
+registers draw another 1.0 mW at duties of 0 to 22%. The tile is therefore gated by the same rules:
+
+.. list-table:: Gated register groups of ``pair_tile``
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flip-flops (RTL)
+     - Enable
+     - Duty 1.1
+   * - ``pair_tile``
+     - ``load_data`` of port 0, of port 1
+     - 40, 40
+     - ``ld0_valid``, ``ld1_valid``
+     - 22.0%
+   * -
+     - ``load_addr``
+     - 8
+     - ``ld0_valid | ld1_valid``
+     - 17.7%
+   * -
+     - ``count_in``, ``lo_in``, ``hi_in``
+     - 37
+     - ``win_start``
+     - 0.0%
+   * -
+     - ``window_count``, ``mass_lo``, ``mass_hi``
+     - 37
+     - ``window_start``
+     - 0.0%
+   * - ``pair_lane`` (2)
+     - operand registers
+     - 88
+     - ``pair_valid``
+     - 14.7 to 58.0%
+   * -
+     - stage 1, stage 2, stage 3
+     - 84, 34, 26
+     - ``operand_valid``, ``valid1``, ``valid2``
+     - 57.5 to 59.9%
+   * - ``pair_scheduler``
+     - read address copies
+     - 64
+     - ``start | advance``
+     - 58.9%
+   * - ``veto_flags``
+     - ``accumulated``
+     - 16
+     - ``~rst_n | window_end | requested != 0``
+     - 3.4%
+   * -
+     - ``flag_bits``
+     - 16
+     - ``~rst_n | window_end``
+     - 1.0%
+   * - ``reg_file``
+     - each entry
+     - 39
+     - as in release 1.1
+     - 7.9% for the sixteen entries together, at most 1.4% each
+
+In all, 1,324 of the tile's 1,347 flip-flops sit behind its 32 gates (98.3%).
+The ungated rest are the valid and control registers of fewer than eight
+flip-flops.
 
 
 Sizes

@@ -16,7 +16,9 @@ set sdc constraints/pi0_veto.$mode.sdc
 # limits by corner
 set skew_limit {slow 1.06 typ 0.64 fast 0.41}
 set tile_late_limit {slow 0.27 typ 0.17 fast 0.11}
-set lead_limit {slow 1.38 typ 0.93 fast 0.64}
+# the SRAM lead at slow is held to the tap's planned 0.8 ns, elsewhere only to the SRAMs' hold ceiling
+set lead_floor {slow 0.7 typ 0.0 fast 0.0}
+set lead_limit {slow 1.0 typ 0.93 fast 0.64}
 
 # inputs
 set inputs [list $cell_liberty($corner) $top_netlist $top_parasitics $tile_netlist $tile_parasitics $sdc]
@@ -177,6 +179,7 @@ foreach tile $tiles {
         at most $limit ahead and $late_limit after"
 }
 
+set least [dict get $lead_floor $corner]
 set most [dict get $lead_limit $corner]
 set leads {}
 set outside {}
@@ -184,14 +187,39 @@ foreach entry $arrivals(sram) {
     lassign $entry name arrival
     set lead [expr {$median(top) - $arrival}]
     lappend leads $lead
-    if {$lead < 0 || $lead > $most} {
+    if {$lead < $least || $lead > $most} {
         lappend outside "$name [ns $lead]"
     }
 }
 set leads [lsort -real $leads]
 puts "sram_lead_ns_${mode}_$corner [ns [lindex $leads 0]] [ns [lindex $leads end]]"
+
+# each SRAM's lead over the earliest of its own pin registers, which launch what its input hold is held to
+set own_leads {}
+foreach entry $arrivals(sram) {
+    lassign $entry name arrival
+    set wrapper [string range $name 0 [expr {[string first .u_macro $name] - 1}]]
+    set first_arrival ""
+    foreach register $arrivals(top) {
+        lassign $register register_name register_arrival
+        if {[string first $wrapper. $register_name] != 0} continue
+        set rest [string range $register_name [string length $wrapper.] end]
+        if {![regexp {^(address_pin|data_pin|mask_pin|memory_enable|write_enable|read_enable)\M} $rest]} continue
+        if {$first_arrival eq "" || $register_arrival < $first_arrival} {
+            set first_arrival $register_arrival
+        }
+    }
+    if {$first_arrival eq ""} {
+        puts "FAIL sram pin registers: none found for $name"
+        exit 1
+    }
+    puts "sram_own_lead $wrapper [ns [expr {$first_arrival - $arrival}]] ns over its pin registers, [ns [expr {$median(top) - $arrival}]] ns over the median"
+    lappend own_leads [expr {$first_arrival - $arrival}]
+}
+set own_leads [lsort -real $own_leads]
+puts "sram_own_lead_ns_${mode}_$corner [ns [lindex $own_leads 0]] [ns [lindex $own_leads end]]"
 verdict [llength $outside] "sram_lead: [llength $leads] SRAM clock pins [ns [lindex $leads 0]] to [ns [lindex $leads end]] ns\
-    ahead of the top's median in $mode at $corner, from 0 to $most[expr {[llength $outside] ? ", outside: [join $outside {, }]" : ""}]"
+    ahead of the top's median in $mode at $corner, from $least to $most[expr {[llength $outside] ? ", outside: [join $outside {, }]" : ""}]"
 
 foreach line $verdicts {
     puts $line

@@ -1,5 +1,6 @@
 # Counts the hold cells (repair's delay cells) on the paths into the SRAM inputs of a routed database:
-# a hold cell counts when its output reaches an SRAM pin through buffers and hold cells alone.
+# a hold cell counts when its output reaches an SRAM pin through buffers and hold cells alone. With
+# CHECK_LIMIT set, more than that many on the SRAM inputs fail.
 read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
 set hold_master sg13g2_dlygate4sd3_1
@@ -46,3 +47,11 @@ if {!$total} {
     error "sram_hold_cells: no $hold_master in $::env(CHECK_DATABASE)"
 }
 puts "hold cells: $total in all, $on_sram on SRAM inputs, [format %.0f $area] um2"
+if {[info exists ::env(CHECK_LIMIT)]} {
+    set limit $::env(CHECK_LIMIT)
+    if {$on_sram > $limit} {
+        puts "FAIL sram_hold_cells: $on_sram hold cells on the SRAM inputs, at most $limit"
+        exit 1
+    }
+    puts "PASS sram_hold_cells: $on_sram hold cells on the SRAM inputs, at most $limit"
+}

@@ -57,3 +57,8 @@ reason = "scan flops are swapped in at the floorplan and stitched by location af
 what = "constant_output"
 names = ["out_data[38]", "out_data[39]", "out_data[40]", "out_data[41]"]
 reason = "reserved bits of the veto record, 0 in every word as the interface states"
+
+# release 1.2: 10% under release 1.1's 115.44 mW (run P27), at the typical corner on the workload
+[[goal]]
+figure = "power_mw"
+max = 104
