@@ -781,6 +781,83 @@ standard-cell area of the level without macros and fill.
      -
      -
      - 17 min 32 s
+   * - PB1
+     - both
+     - release 1.1's layout (trial P26T's build, whose GDS equal P27's at both levels), ``scripts/power_breakdown.sh``, read only; record ``power_baseline_1_1.txt``
+     - gate-level workload simulation of both routed netlists in Verilator, BENCH PASS; power at typ by unit and group, every register group's duty; fault case (missing top SPEF, missing tile database) failed as it should
+     -
+     -
+     -
+     -
+     -
+     - 117.19 mW (sign-off 115.4): top clock network 21.17, flip-flops 21.40, combinational 8.46, SRAMs 8.91, tiles 57.25 (each tile's clock tree 5.81); 1,644 of 4,642 top flops gated
+     - 6 min 37 s (simulation model 289 s)
+   * - M3
+     - both
+     - 1a41cbc's RTL and f160961's ``formal/`` (branch ``power-1.2``, not on main), ``make proofs`` in the project folder
+     - exit status 0; 12 PASS lines, every failing case FAIL: the lanes' X check, tile mutants 25, 26, 100, 102 and 110 equal at the tile's ports under the tile schedule, tile 23 and 29 by the lane's photon rule, the SRAM power intent of ``list_buffer``, top 6 and 109 by power intent at the gated clock pins, top 105 by the reset-length proof and the tile miter
+     -
+     -
+     -
+     -
+     -
+     -
+     - 7 min 39 s
+   * - P28K
+     - ``pi0_veto``
+     - release 1.1's RTL and P26T's tile in a scratch clone, the top's clock step rebuilt (leaves ``sg13g2_buf_4``, levels and root ``sg13g2_buf_8``, gates at their registers' centroid, SRAM clock chains aimed 0.87 ns ahead), then the route stage and the final stage
+     - route stage: top median 2.847 ns at slow (spread 0.629), SRAM leads 0.877 to 0.968 ns at slow, 271 delay cells on SRAM inputs of 1,085 (P27's route stage 706 of 1,555); clock group 18.82 mW at typ without workload activity (P27 36.68); a gated queue branch 0.625 ns ahead of its launch cost setup
+     - route stage -0.296 (P27 -0.022)
+     -
+     - +0.146 / +0.100
+     -
+     -
+     - 572,615 routed (P27 613,753), the growth of 1.1446 that the top's outline now takes
+     - about 2 h
+   * - P28A
+     - ``pair_tile``
+     - 1a41cbc's RTL (branch ``power-1.2``, not on main) with the tile's new clock tree (``sg13g2_buf_4`` under an ``sg13g2_buf_8`` root), release 1.1's outline, ``make LEVEL=pair_tile final``
+     - final stage; routed utilization 47.7% on the old core, so the outline was derived again from it
+     - +0.439
+     - 0
+     - +0.195 / +0.034
+     - 0
+     - 0
+     - 251,891 (47.7%); 227,096 synthesized, 238,214 placed
+     - 24 min
+   * - P28B
+     - ``pair_tile``
+     - P28A with the outline from its growth (core 1033.44 x 487.62 um)
+     - final stage; 50.3%; hold at fast +0.010 ns on a scan hop from a gated lane register to ``operand_valid`` across 0.16 ns of skew
+     - +0.585
+     - 0
+     - +0.140 / +0.010
+     - 0
+     - 0
+     - 253,241 (50.3%)
+     - 16 min
+   * - P28C
+     - ``pair_tile``
+     - P28B with hold repaired to 0.08 ns (cb7ece5's settings on branch ``power-1.2``, but for a comment)
+     - final stage and abstract; 624 of 624 register-file flops gated, ``reg_file_read`` +1.945 ns at slow on its extraction
+     - +0.460
+     - 0
+     - +0.235 / +0.057
+     - 0
+     - 0
+     - 255,061 (50.6%)
+     - 16 min
+   * - P28D
+     - ``pi0_veto``
+     - 1a41cbc's RTL, P28C's tile views, growth 1.1446, a working copy of P28K's clock step (branch ``power-1.2``)
+     - floorplan and power grid: with the two-row tile channel that the shorter column left (7.56 um) the power-grid check found every ``VDD`` rail unconnected, with four rows (15.12 um) it passed; global placement diverged after the second timing-driven iteration (overflow about 0.21 to 0.24, then wire length ten times P27's) and detailed placement failed. It did so at release 1.1's growth of 1.2362 too, at a target density of 0.65, with P28C's LEF and release 1.1's tile Liberty, with a 22.68 um tile channel (the placer reverted to a snapshot at overflow 0.243, 27 cells left unplaced), with resizer changes reverted (placed, but the log check stops on the divergence warnings), and without timing-driven placement; the same netlist with release 1.1's tile views and outline placed. The cause lies in the outline that the narrower tile gives and is not yet found
+     -
+     -
+     -
+     -
+     -
+     -
+     - 5 min a placement attempt
    * - B1
      - bench
      - cae67b6, then 06ebb72

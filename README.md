@@ -14,6 +14,46 @@ the collector.
 The routed top of run P27, the release run of 1.1 (4262.88 x 1065.96 um),
 the tiles filling the two end columns of the SRAM spine.
 
+## Release 1.2, in progress
+
+Release 1.2 is to recover power and area with the function unchanged: at
+most 104 mW at the typical corner on the workload (release 1.1: 115.4 mW),
+the SRAM clock pins 0.7 to 1.0 ns ahead of the top's registers at slow with
+at most 100 delay cells on the SRAM inputs, and each level's utilization
+within a point of its target. Main still holds release 1.1's RTL and flow.
+What has landed for it:
+
+- `make power-breakdown` (`scripts/power_breakdown.sh`): power by unit and
+  by cell group and the duty of every register group, from a gate-level
+  workload simulation of both routed levels. On release 1.1's layout (run
+  PB1, [runs/power_baseline_1_1.txt](runs/power_baseline_1_1.txt)) it gives
+  117.19 mW against sign-off's 115.4: four tiles 57.25, of which 5.81 each
+  in the tile's clock tree of `sg13g2_buf_16`, the top's clock network
+  21.17, its flip-flops 21.40, combinational 8.46 and the SRAMs 8.91.
+- The power plan in the specification (sections Power and Clock tree): a
+  clock gate on every register group of eight or more flip-flops under 90%
+  duty at both levels, clock trees of buffers sized for their loads, and
+  the SRAM clock pins on buffer chains of their own. Its design review
+  found five faults (design review, Review of the power plan). PR-1 to PR-3
+  and PR-5 are fixed in the plan; PR-4, scan test of the gates' enables, is
+  left open.
+- The goal `power_mw` at most 104 in `signoff/pi0_veto.toml`.
+- `check-clock-tree` now holds the SRAM clock pins to 0.7 to 1.0 ns at slow
+  and reports each SRAM's lead over its own pin registers, and the new
+  `check-sram-hold-cells` holds the delay cells on the SRAM inputs to 100,
+  with a fault case. Both fail on release 1.1's layout (0.482 to 0.703 ns;
+  730 cells), so rows `clock_tree` and `sram_clock_tap` stand open.
+
+The plan's RTL, its proofs (`make proofs` on it, run M3: every proof PASS,
+every failing case FAIL, 7 min 39 s) and the tile's new clock tree and
+outline have been built in trials but are not on main. The tile meets its
+targets in trial P28C (utilization 50.6%, setup +0.460 ns, hold +0.057 ns
+at fast, register-file read +1.945 ns at slow, die 1053.60 x 510.30 um).
+The top does not yet place on the outline that the narrower tile gives:
+its global placement diverges in trial P28D, whatever the growth, density or
+timing-driven setting tried. The figures and the attempts are in
+[runs/README.rst](runs/README.rst).
+
 ## Release 1.1
 
 Release 1.1 is commit 4d3afb9. Its release run, P27, was `make signoff` from
@@ -142,6 +182,10 @@ condition.
   median by 0.482 to 0.703 ns, not 0.8 ns, and 730 of 1,681 hold cells sit
   on the SRAM inputs (P27).
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
+- `pi0_veto:goals:power_mw`: release 1.2's goal of 104 mW, against release
+  1.1's 115.4 mW, which main's design still draws.
+- `clock_tree`: release 1.2's window of 0.7 to 1.0 ns for the SRAM clock pins
+  at slow, which main's flow, release 1.1's, misses (0.482 to 0.703 ns).
 
 What was noticed and left as it is stands in [runs/README.rst](runs/README.rst),
 section Noticed and left. What the chip must check itself is given in the
@@ -168,6 +212,7 @@ the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make LEVEL=pi0_veto eco` | the top through the final stage and its routed ECO (`7_eco.*`) |
 | `make signoff` | every level rebuilt to GDS, `signoff` on each and the project's own checks |
 | `make proofs` | the SBY proofs that answer the ten mutants which the benches leave (`formal/`), outside CI, about 15 minutes |
+| `make power-breakdown` | power by unit, group and register-group duty of both routed levels on the workload, in `build/pi0_veto/reports/power_breakdown.txt`, outside CI, about 7 minutes |
 | `make ci` | the landing checks |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the bench with
