@@ -899,6 +899,12 @@ Noticed and left
 
 The following were noticed in the runs above and left as they are.
 
+* The power breakdown PB1 found the integration reference's power table of
+  release 1.1 out of step with sign-off: it lists the four tiles at
+  56.98 mW and the total at 115.8 mW, while sign-off took each tile at
+  13.96 mW (55.84 mW for four) and gave 115.4 mW, and the table's parts add
+  up to 114.66 mW, not to sign-off's total. The table is hand-written and
+  will be redone from release 1.2's sign-off.
 * In the release run P27, flat timing (``check-flat-timing``) read the
   worst hold at the fast corner as +0.035 ns in ``func`` and ``shift``
   (P25: +0.053 ns), where the top's sign-off alone read +0.085 ns and the
