@@ -805,15 +805,15 @@ standard-cell area of the level without macros and fill.
      - 7 min 39 s
    * - P28K
      - ``pi0_veto``
-     - release 1.1's RTL and P26T's tile in a scratch clone, the top's clock step rebuilt (leaves ``sg13g2_buf_4``, levels and root ``sg13g2_buf_8``, gates at their registers' centroid, SRAM clock chains aimed 0.87 ns ahead), then the route stage and the final stage
-     - route stage: top median 2.847 ns at slow (spread 0.629), SRAM leads 0.877 to 0.968 ns at slow, 271 delay cells on SRAM inputs of 1,085 (P27's route stage 706 of 1,555); clock group 18.82 mW at typ without workload activity (P27 36.68); a gated queue branch 0.625 ns ahead of its launch cost setup
-     - route stage -0.296 (P27 -0.022)
+     - release 1.1's RTL and P26T's tile in a scratch clone, the top's clock step rebuilt (leaves ``sg13g2_buf_4``, levels and root ``sg13g2_buf_8``, buffers every 200 um, gates at their registers' centroid, no clock driver over eight loads, each SRAM on an ``sg13g2_buf_8`` chain aimed 0.87 ns ahead of the median at slow), taken through the route, final and routed ECO stages
+     - routed ECO: top median 2.856 ns at slow (spread 0.516), SRAM leads 0.835 to 0.969 ns at slow and 0.341 to 0.390 ns at fast, 448 delay cells on SRAM inputs of 1,295 (P27 730 of 1,681); ``scripts/clock_tree.tcl`` passes in both modes at every corner, the new SRAM window included; clock group 18.91 mW at typ without workload activity (P27 36.73); a second run aimed at 1.05 ns left 49 cells on the SRAM inputs with leads of 1.016 to 1.129 ns, outside the window
+     - routed ECO +0.081 (route stage -0.296, a gated queue branch 0.625 ns ahead of its launch)
      -
-     - +0.146 / +0.100
+     - +0.174 / +0.083
      -
      -
-     - 572,615 routed (P27 613,753), the growth of 1.1446 that the top's outline now takes
-     - about 2 h
+     - 572,615 at the final stage (P27 613,753), the growth of 1.1446 that the top's outline now takes
+     - about 3 h
    * - P28A
      - ``pair_tile``
      - 1a41cbc's RTL (branch ``power-1.2``, not on main) with the tile's new clock tree (``sg13g2_buf_4`` under an ``sg13g2_buf_8`` root), release 1.1's outline, ``make LEVEL=pair_tile final``
@@ -899,6 +899,15 @@ Noticed and left
 
 The following were noticed in the runs above and left as they are.
 
+* The fast corner sets the SRAM input hold. In P28K the SRAM clock pins'
+  lead at fast was 0.42 to 0.45 of their lead at slow, while the SRAMs' hold
+  needs about half of the slow figure, so within the window of 0.7 to 1.0 ns
+  at slow about 250 to 450 SRAM inputs stay under the 0.10 ns hold margin at
+  fast (448 delay cells at 0.835 to 0.969 ns). At most 100 cells needs about
+  1.05 ns at slow (49 cells at 1.016 to 1.129 ns), outside the window, though
+  under the SRAMs' hold ceiling of 1.38 ns. The window and the cell count of
+  release 1.2 cannot both be met with this tap, and row ``sram_clock_tap``
+  keeps the figures.
 * The power breakdown PB1 found the integration reference's power table of
   release 1.1 out of step with sign-off: it lists the four tiles at
   56.98 mW and the total at 115.8 mW, while sign-off took each tile at
