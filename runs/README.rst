@@ -880,7 +880,9 @@ P27H; ``release_1_0_run.txt`` and ``release_1_1_run.txt`` (written by
 ``--release`` runs P23L and P27L, ``release_census.txt`` (written by the two
 scripts that it names) the cell census and SRAM hold-cell count of P23H,
 ``handoff_1_1.txt`` (written by ``scripts/handoff_changes.py``) every
-hand-off view of 1.1 against 1.0, and
+hand-off view of 1.1 against 1.0, ``power_baseline_1_1.txt`` (written by
+``scripts/power_breakdown.sh``) the breakdown PB1, ``power_1_2_trials.rst``
+the trials P28K and P28A to P28D, and
 ``pair_tile_signoff.txt`` and ``pi0_veto_signoff.txt`` (both levels' sign-off in P27) are written by
 ``scripts/signoff_excerpt.sh``. The pictures are ``pair_tile_route.png`` and
 ``pi0_veto_route.png`` (P27's builds), both routed and written by the flow's

@@ -1,12 +1,8 @@
 source flow/lib/session.tcl
 source scripts/port_slacks.tcl
 
-set mode $::env(HANDOFF_MODE)
-set corner $::env(HANDOFF_CORNER)
-set source $::env(HANDOFF_SOURCE)
-set parasitics $::env(HANDOFF_PARASITICS)
-set target $::env(HANDOFF_SDC)
-set report $::env(HANDOFF_REPORT)
+source scripts/settings.tcl
+settings HANDOFF mode corner source parasitics {target SDC} report
 set rc(slow) max
 set rc(typ) nominal
 set rc(fast) min

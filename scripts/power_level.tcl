@@ -1,11 +1,5 @@
-set name $::env(POWER_NAME)
-set database $::env(POWER_DATABASE)
-set parasitics $::env(POWER_PARASITICS)
-set activity $::env(POWER_ACTIVITY)
-set scope $::env(POWER_SCOPE)
-set libraries $::env(POWER_LIBERTY)
-set period $::env(POWER_PERIOD)
-set table $::env(POWER_TABLE)
+source scripts/settings.tcl
+settings POWER name database parasitics activity scope {libraries LIBERTY} period table
 set annotation_limit 0.95
 
 # inputs

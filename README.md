@@ -52,7 +52,10 @@ at fast, register-file read +1.945 ns at slow, die 1053.60 x 510.30 um).
 The top does not yet place on the outline that the narrower tile gives:
 its global placement diverges in trial P28D, whatever the growth, density or
 timing-driven setting tried. The figures and the attempts are in
-[runs/README.rst](runs/README.rst).
+[runs/power_1_2_trials.rst](runs/power_1_2_trials.rst) and
+[runs/README.rst](runs/README.rst). No `make signoff` or `--release` run of
+release 1.2 has been made, so its power, SRAM and utilization figures are
+trial figures only, and row `release_1_2` stands open.
 
 ## Release 1.1
 
@@ -180,12 +183,16 @@ condition.
   one-sector window of over 130 clusters (73 cycles after 131, 198 after 256).
 - `sram_clock_tap`: design review DR-12, the SRAM clock pins lead the top's
   median by 0.482 to 0.703 ns, not 0.8 ns, and 730 of 1,681 hold cells sit
-  on the SRAM inputs (P27).
+  on the SRAM inputs (P27). Trial P28K's buffer chains reach 0.835 to
+  0.969 ns with 448 cells; at most 100 cells needs about 1.05 ns, outside
+  release 1.2's window, because the fast corner sets the SRAM hold.
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
 - `pi0_veto:goals:power_mw`: release 1.2's goal of 104 mW, against release
   1.1's 115.4 mW, which main's design still draws.
 - `clock_tree`: release 1.2's window of 0.7 to 1.0 ns for the SRAM clock pins
   at slow, which main's flow, release 1.1's, misses (0.482 to 0.703 ns).
+- `release_1_2`: release 1.2 is not yet made; the top does not place on the
+  new tile's outline (trial P28D).
 
 What was noticed and left as it is stands in [runs/README.rst](runs/README.rst),
 section Noticed and left. What the chip must check itself is given in the
