@@ -591,17 +591,40 @@ cell changed:
    pins of one leaf read 153 to 157 ps at typical and sign-off failed them);
    a tile's or a clock gate's leaf is left alone, since sizing it would move
    a whole branch
-#. put one ``sg13g2_dlygate4sd1_1`` in front of the asynchronous reset pins
-   that an input port's buffer drives directly: in shift mode, where the
-   tester drives ``rst_n`` as a timed input, the reset synchronizer's two
-   cleared stages missed removal by 0.025 ns at fast in sign-off on trial
-   P33 (and by 0.152 ns at slow in ``check-flat-timing``); the path's
-   maximum delay of 7.5 ns in func mode leaves room for the shortest delay
-   cell only (``sg13g2_dlygate4sd3_1`` missed it by 0.060 ns in trial P34)
+#. put an ``sg13g2_buf_1`` and then an ``sg13g2_dlygate4sd2_1`` in front of
+   the asynchronous reset pins that an input port's buffer drives directly:
+   in shift mode, where the tester drives ``rst_n`` as a timed input, the
+   reset synchronizer's two cleared stages missed removal by 0.025 ns at fast
+   in sign-off on trial P33 (and by 0.152 ns at slow in
+   ``check-flat-timing``). The path's maximum delay of 7.5 ns in func mode
+   bounds the cells at slow: ``sg13g2_dlygate4sd3_1`` missed it by 0.060 ns
+   in trial P34, and the shortest cell, ``sg13g2_dlygate4sd1_1``, met it by
+   0.286 ns in trial P35 (run P35R) but missed removal in the flat design by
+   0.031 ns at fast in shift mode. The pair gives the path 0.077 ns more than
+   that cell at fast and 0.173 ns more at slow (the cells' tables at the
+   pins' 15 fF).
+#. put an ``sg13g2_dlygate4sd1_1`` at each register input (``D`` or ``SCD``)
+   that an input port reaches with under 0.15 ns of hold slack in this
+   session, unless its setup slack is under 1.0 ns. An input's budget counts
+   from the mean clock arrival at the registers, which in the flat design
+   takes in the tiles' registers and lies earlier than in this session,
+   where the tiles are timing views: on trial P35 ``check-flat-timing`` read
+   -0.008 ns at fast from ``in_valid`` to ``u_feeder.word_valid``, sign-off
+   +0.056 ns and this session +0.038 ns. Most such inputs are the SRAMs' pin
+   registers, whose leaves lie later than the mean (27 inputs on P35's
+   final database).
 #. put a diode beside each hold cell that a tile output drives, unless one
    stands within 5 um of its input: the stricter antenna deck found such
    gates on five tile-output nets at ratios up to 928 against 200 on trial
    P33's routed top, each on a net whose diodes stood at other pins
+#. put a diode beside each SRAM input whose driver stands more than 250 um
+   from the pin, unless one stands within 5 um: on trial P35's routed top the
+   stricter deck found one gate inside ``u_lists.u_list2_1`` at a cumulative
+   ratio of 201.77 against 200, under the pins ``A_ADDR[5]`` and
+   ``A_ADDR[4]``, whose buffers stand 441 and 463 um away; the SRAM's own
+   wiring to its gates adds to the top's route, which the flow's repair reads
+   only through the macro's abstract (29 inputs from 292 to 464 um on P35's
+   final database, the next at 181 um)
 #. make room in each grown cell's row by moving the neighbours on one side
    along the row as far as the nearest gap, never past a fixed cell, a
    blockage or the row's end; a trial on run P12's final database without

@@ -284,11 +284,16 @@ puts "routed_eco: $clock_sized clock drivers sized up for the typical clock-pin 
 # budget in shift mode, where the tester drives rst_n, and in trial P33 the reset synchronizer's two
 # cleared stages missed removal at fast by 0.025 ns (sign-off, shift mode) and at slow by 0.152 ns
 # (check-flat-timing), since their leaf lies later than the register that the input budget counts from.
-# Such pins take one delay cell from the port's buffer. The same path's maximum delay of 7.5 ns in func
-# mode leaves it about 0.6 ns at slow, so the cell is the shortest delay cell, sg13g2_dlygate4sd1_1
-# (about 0.3 ns at slow and 0.13 ns at fast); sg13g2_dlygate4sd3_1 (0.67 ns) missed that bound by
-# 0.060 ns (trial P34).
-set removal_cells 0
+# Such pins take delay cells from the port's buffer. The same path's maximum delay of 7.5 ns in func
+# mode bounds them at slow: sg13g2_dlygate4sd3_1 (0.67 ns) missed it by 0.060 ns (trial P34). With the
+# shortest cell, sg13g2_dlygate4sd1_1, trial P35 met that bound by 0.286 ns (run P35R) but missed removal
+# in the flat design by 0.031 ns at fast (shift mode), whose budget counts from a clock arrival 0.093 ns
+# earlier than the top's alone, since the mean takes in the tiles' registers. The cells are therefore
+# sg13g2_buf_1 and then sg13g2_dlygate4sd2_1, which give the path 0.077 ns more than the shortest cell at
+# fast and 0.173 ns more at slow (the cells' tables at the pins' 15 fF), leaving about 0.05 ns of removal
+# in the flat design and 0.11 ns against the maximum delay.
+set removal_cells {sg13g2_dlygate4sd2_1 sg13g2_buf_1}
+set removal_inserted 0
 foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
     foreach iterm [[$port getNet] getITerms] {
@@ -306,6 +311,7 @@ foreach port [$block getBTerms] {
                 error "routed_eco: the timer has no pin [[$load getInst] getName]/RESET_B"
             }
             lappend reset_pins $pin
+            set load_iterm $load
             set box [$load getBBox]
             set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
             set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
@@ -313,12 +319,75 @@ foreach port [$block getBTerms] {
         if {![llength $reset_pins]} continue
         set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $reset_pins])}]] \
             [ord::dbu_to_microns [expr {round($sum_y / [llength $reset_pins])}]]]
-        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $reset_pins -location $location \
-            -buffer_name routed_eco_removal_$removal_cells -net_name routed_eco_removal_net_$removal_cells
-        puts "routed_eco: [llength $reset_pins] reset pins behind [$port getName] take a delay cell"
-        incr removal_cells
+        # inserted from the pins back, so that the last cell named comes first from the port; each
+        # inserted cell is found as the new driver of one of the pins, since its name takes a suffix
+        set loads $reset_pins
+        set first_load $load_iterm
+        foreach cell $removal_cells {
+            insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+                -buffer_name routed_eco_removal_$removal_inserted -net_name routed_eco_removal_net_$removal_inserted
+            set inserted [[[$first_load getNet] getFirstOutput] getInst]
+            if {[[$inserted getMaster] getName] ne $cell} {
+                error "routed_eco: [[$first_load getInst] getName] is not driven by the inserted $cell"
+            }
+            set first_load [$inserted findITerm A]
+            set loads [list [sta::find_pin [string map {\\ {}} [$inserted getName]]/A]]
+            incr removal_inserted
+        }
+        puts "routed_eco: [llength $reset_pins] reset pins behind [$port getName] take [join [lreverse $removal_cells] { and }]"
     }
 }
+
+# Input hold in the flat design: an input port's budget counts from the mean clock arrival at the
+# registers, which in the flat design takes in the tiles' registers and lies earlier than this session's,
+# where the tiles are timing views (0.064 ns at fast in func mode on trial P35, where check-flat-timing
+# read -0.008 ns from in_valid to u_feeder.word_valid and sign-off +0.056 ns). Each register input that
+# an input port reaches with less than input_hold_target of hold slack here takes the shortest delay cell
+# at its pin (about 0.1 ns at fast), unless its setup slack is under input_hold_setup_floor, which leaves
+# the cell's 0.3 ns at slow and a margin. The pin registers of the SRAMs lie behind leaves later than the
+# mean, so most such inputs are theirs (trial P35: 0.012 to 0.06 ns in the flat design).
+set input_hold_target 0.15
+set input_hold_setup_floor 1.0
+set input_hold_cell sg13g2_dlygate4sd1_1
+# the candidates are read first, and their setup slack after, since the timer's path ends outlive neither
+# a change to the netlist nor another search
+set input_hold_ends {}
+foreach end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $input_hold_target] {
+    lappend input_hold_ends [$end pin] [sta::time_sta_ui [$end slack]]
+}
+set input_hold_candidates {}
+foreach {pin hold} $input_hold_ends {
+    if {[get_property $pin direction] ne "input" || [lsearch -exact {D SCD} [get_property $pin lib_pin_name]] < 0} {
+        continue
+    }
+    set name [get_full_name $pin]
+    if {[dict exists $input_hold_candidates $name]} continue
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup]} {
+        error "routed_eco: no setup slack at $name ('$setup')"
+    }
+    dict set input_hold_candidates $name [list $pin $hold $setup]
+}
+set input_hold_pins {}
+dict for {name slacks} $input_hold_candidates {
+    lassign $slacks pin hold setup
+    if {$setup < $input_hold_setup_floor} {
+        puts "routed_eco: $name, hold [format %.3f $hold] ns from an input, left for its setup slack of\
+            [format %.3f $setup] ns"
+        continue
+    }
+    lappend input_hold_pins $name
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set index [llength $input_hold_pins]
+    insert_buffer -buffer_cell $input_hold_cell -load_pins [list $pin] -location $location \
+        -buffer_name routed_eco_input_hold_$index -net_name routed_eco_input_hold_net_$index
+    puts "routed_eco: $name, hold [format %.3f $hold] ns from an input and setup [format %.3f $setup] ns,\
+        takes $input_hold_cell"
+}
+puts "routed_eco: [llength $input_hold_pins] register inputs take a delay cell for input hold"
 
 # Antennas at the tile outputs: the top's check reads a tile's output as a driver with diffusion, but
 # the kit's deck, made stricter so that a driver joined only through a higher metal does not protect,
@@ -360,6 +429,47 @@ foreach inst [$block getInsts] {
     }
 }
 puts "routed_eco: $eco_diodes diodes beside hold cells that a hardened block drives"
+
+# Antennas at the SRAM inputs: on trial P35's routed top the stricter deck found one gate inside
+# u_lists.u_list2_1 at a cumulative ratio of 201.77 against 200 on Metal4 and above, under the pins of
+# A_ADDR[5] and A_ADDR[4], whose buffers stand 441 and 463 um away. The SRAM's own wiring to its gates
+# counts on top of the top's route, which the flow's repair reads only through the macro's abstract.
+# Each SRAM input whose driver stands more than sram_diode_distance from the pin takes a diode beside
+# the pin, unless one already stands within diode_reach (P35: 29 inputs from 292 to 464 um, the next
+# at 181 um).
+set sram_diode_distance 250.0
+set sram_diodes 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $macros [[$inst getMaster] getName]] < 0} continue
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set net [$input getNet]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$input getAvgXY] found x y
+        lassign [$driver getAvgXY] found_driver driver_x driver_y
+        if {!$found || !$found_driver} {
+            error "routed_eco: no pin shape for [$inst getName]/[[$input getMTerm] getName] or its driver"
+        }
+        if {abs($driver_x - $x) + abs($driver_y - $y) <= [ord::microns_to_dbu $sram_diode_distance]} continue
+        set near 0
+        foreach sink [$net getITerms] {
+            if {[[[$sink getInst] getMaster] getName] ne $antenna_cell} continue
+            lassign [$sink getAvgXY] found_diode diode_x diode_y
+            if {abs($diode_x - $x) + abs($diode_y - $y) <= [ord::microns_to_dbu $diode_reach]} {
+                set near 1
+            }
+        }
+        if {$near} continue
+        set diode [odb::dbInst_create $block $diode_master routed_eco_sram_diode_$sram_diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr sram_diodes
+    }
+}
+puts "routed_eco: $sram_diodes diodes beside SRAM inputs driven from more than $sram_diode_distance um"
 
 set setup_sized [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_sized [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -48,11 +48,21 @@ all. The breakdown PB3 on P35's build is
 project's top-level checks passed with their fault cases (routed floorplan
 at 52.1%, channels, TopMetal2, four-state reset, scan shift, current
 density, hand-off views, `check-clock-tree` in both modes at every corner,
-`check-sram-hold-cells` at 44 cells), but for two: `check-flat-timing` fails
+`check-sram-hold-cells` at 44 cells), but for two: `check-flat-timing` failed
 func-mode hold at fast by 0.008 ns, from the input `in_valid` to
 `u_feeder.word_valid`, whose clock lies 0.207 ns after the input budget's
-reference (sign-off's own hold on the same layout: +0.056 ns), and shift
-mode at fast was not reached; and the stricter antenna deck finds one gate at (2723.0, 262.7) um at a cumulative ratio of 201.77 against 200 on Metal4 and above (8 markers at 2 places; 48 markers at 10 places, up to 928, on trial P33 before the routed ECO's diodes). Both stand in `signoff/pending`.
+reference in the flat design (sign-off's own hold on the same layout:
++0.056 ns), and shift-mode removal at fast into the reset synchronizer by
+0.031 ns; and the stricter antenna deck found one gate inside
+`u_lists.u_list2_1` at a cumulative ratio of 201.77 against 200 on Metal4
+and above. Main's routed ECO now puts delay cells at the 27 register inputs
+that an input port reaches with under 0.15 ns of hold, a `sg13g2_buf_1` and
+a `sg13g2_dlygate4sd2_1` before the reset pins that `rst_n` drives, and a
+diode beside each of the 29 SRAM inputs driven from over 250 um. Trial P36,
+that routed ECO on P35's final database, passes `check-flat-timing` in both
+modes at every corner (hold at fast +0.046 ns in func and +0.043 ns in
+shift, setup at slow +0.051 ns) and the stricter antenna deck with no
+marker; its sign-off has not yet run.
 
 | Part | Release 1.1 (P27, PB1) | Main, release 1.2's design (trials) |
 | --- | --- | --- |
@@ -97,9 +107,12 @@ gave:
   growth held to 1.03 an iteration (trial P29G); the clock step moves tree
   buffers out of the SRAM keep-outs before legalizing them.
 - The routed ECO also sizes clock leaves for the typical clock-pin slew, puts
-  a delay cell before the reset pins that `rst_n` drives directly (removal in
+  delay cells before the reset pins that `rst_n` drives directly (removal in
   shift mode) and diodes beside the hold cells that the tiles drive (the
-  stricter antenna deck), each found on trial P33.
+  stricter antenna deck), each found on trial P33, and, from trial P35,
+  delay cells at register inputs with thin hold from an input port (flat
+  timing) and diodes beside SRAM inputs driven from afar (the stricter
+  deck).
 - `make power-breakdown`, the power plan's review, the SRAM window in
   `check-clock-tree`, `check-sram-hold-cells` with its fault case, and the
   pin-register reports, as listed in the run records.
@@ -236,11 +249,6 @@ condition.
 - `collector_long_window`: design review CR-3, the period slips once after a
   one-sector window of over 130 clusters (73 cycles after 131, 198 after 256).
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
-- `flat_timing`: on trial P35's build `check-flat-timing` fails func-mode
-  hold at fast by 0.008 ns, `in_valid` to `u_feeder.word_valid`, and stops
-  before shift mode at fast; sign-off's hold on that layout is +0.056 ns.
-- `top_antenna_strict`: on trial P35's top GDS the stricter antenna deck
-  finds one gate at a ratio of 201.77 against 200.
 - `release_1_2`: release 1.2's release run (a clean `make signoff` from a
   clone of main, then `signoff run --release` at each level) has not been
   made; main's design is signed off only in the trials named above.
