@@ -590,7 +590,19 @@ cell changed:
    typical on the pins near the limit was 1.40 in trial P33, where seven
    pins of one leaf read 153 to 157 ps at typical and sign-off failed them);
    a tile's or a clock gate's leaf is left alone, since sizing it would move
-   a whole branch
+   a whole branch. Where such a leaf's buffer stands more than 300 um from
+   its flip-flops' centroid and every flip-flop lies within 100 um of it, the
+   leaf instead takes a buffer of its driver's cell at that centroid, which
+   drives the flip-flops, provided that their inputs keep 0.10 ns of hold
+   and their outputs 0.5 ns of setup (the buffer adds about 0.04 ns at fast
+   and 0.1 ns at slow to their clock). In trial P36 the crossbar leaf
+   ``clknet_4_10_0_u_crossbar.sector_clk``, whose buffer stood 725 um from
+   its seven flip-flops, was sized as above, but its rerouted wire went round
+   the new SRAM-input diodes (0.189 pF against P35's 0.155 pF) and sign-off
+   read 187 ps at typical. In trial P38 a buffer at the centroid of a leaf
+   whose six flip-flops spread 286 um around it read 169 ps, where that
+   leaf's sized driver had passed in P36; trial P39, with the spread bound,
+   read 126 ps at worst.
 #. put an ``sg13g2_buf_1`` and then an ``sg13g2_dlygate4sd2_1`` in front of
    the asynchronous reset pins that an input port's buffer drives directly:
    in shift mode, where the tester drives ``rst_n`` as a timed input, the

@@ -253,13 +253,32 @@ unsuppress_message STA 1651
 # drive of its buffer. The figure is the typical limit with a tenth of margin, times the least ratio of slow
 # to typical slew seen on the clock pins near the limit (1.40 in trial P33, where seven sinks of one leaf
 # read 153 to 157 ps at typical and 212 to 220 ps at slow, and sign-off failed them).
+# A leaf whose buffer stands more than clock_leaf_reach from its sinks' centroid, with every sink within
+# clock_leaf_spread of it, takes instead a buffer of its driver's cell at that centroid, which drives the
+# sinks, since its slew would otherwise rest on a long wire that the route can lengthen: in trial P36 the
+# crossbar leaf clknet_4_10_0, whose sg13g2_buf_8 stood 725 um from its seven sinks, was sized to
+# sg13g2_buf_16 and had read 128 ps at typical in trial P35 (0.155 pF), but its rerouted wire went round
+# the new SRAM-input diodes (0.189 pF) and sign-off read 187 ps. Sinks spread wider stay on their sized
+# driver: in trial P38 a buffer at the centroid of the six sinks of clknet_4_15_0, spread 286 um, read
+# 169 ps in sign-off, where its driver sized to sg13g2_buf_16 had passed in P36. The buffer adds about
+# 0.1 ns to the sinks' clock at slow and 0.04 ns at fast, so a leaf takes it only where its sinks'
+# inputs keep clock_leaf_hold_floor of hold and their outputs clock_leaf_setup_floor of setup (on P35's
+# final database the sinks of clknet_4_10_0 read 0.148 ns of hold at the scan input of write_data[142]
+# and 5.78 ns of setup from their outputs); else it is sized.
 set clock_sink_slew_slow 0.189
+set clock_leaf_reach 300.0
+set clock_leaf_spread 100.0
+set clock_leaf_hold_floor 0.10
+set clock_leaf_setup_floor 0.5
 set clock_sized 0
+set clock_buffered 0
+set clock_leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
     set worst 0.0
+    set sinks {}
     foreach iterm [$net getITerms] {
         # flip-flop clock pins only, which are what sign-off's limit counts (4,654 pins in P33): sizing a
         # tile's or a clock gate's leaf would move a whole branch
@@ -267,18 +286,71 @@ foreach net [$block getNets] {
         set pin [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
         if {$pin eq "NULL" || $pin eq ""} continue
         set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend sinks $iterm $pin
     }
     if {$worst <= $clock_sink_slew_slow} continue
-    set cells [larger_drives [[[$driver getInst] getMaster] getName]]
+    lappend clock_leaves $net $driver $worst $sinks
+}
+# the leaves are read first, and changed after, so that no change moves the slews read
+foreach {net driver worst sinks} $clock_leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    set clock_pins {}
+    set hold_in 1e9
+    set setup_out 1e9
+    foreach {iterm pin} $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend clock_pins $pin
+        set inst_name [string map {\\ {}} [[$iterm getInst] getName]]
+        foreach {name kind} {D hold SCD hold Q setup} {
+            set data_pin [sta::find_pin $inst_name/$name]
+            if {$data_pin eq "NULL" || $data_pin eq ""} continue
+            set slack [get_property $data_pin [expr {$kind eq "hold" ? "slack_min" : "slack_max"}]]
+            if {![string is double -strict $slack]} continue
+            if {$kind eq "hold"} {
+                set hold_in [expr {min($hold_in, $slack)}]
+            } else {
+                set setup_out [expr {min($setup_out, $slack)}]
+            }
+        }
+    }
+    set count [expr {[llength $sinks] / 2}]
+    set centroid_x [expr {round($sum_x / $count)}]
+    set centroid_y [expr {round($sum_y / $count)}]
+    set spread 0
+    foreach {iterm pin} $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set spread [expr {max($spread, abs($x - $centroid_x) + abs($y - $centroid_y))}]
+    }
+    set spread [ord::dbu_to_microns $spread]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $centroid_x) + abs($driver_y - $centroid_y)}]]
+    set driver_cell [[[$driver getInst] getMaster] getName]
+    if {$distance > $clock_leaf_reach && $spread <= $clock_leaf_spread && $hold_in >= $clock_leaf_hold_floor
+            && $setup_out >= $clock_leaf_setup_floor} {
+        insert_buffer -buffer_cell $driver_cell -load_pins $clock_pins \
+            -location [list [ord::dbu_to_microns $centroid_x] [ord::dbu_to_microns $centroid_y]] \
+            -buffer_name routed_eco_clock_$clock_buffered -net_name routed_eco_clock_net_$clock_buffered
+        [[lindex $sinks 0] getNet] setSigType CLOCK
+        incr clock_buffered
+        puts "routed_eco: clock net [$net getName], [format %.3f $worst] ns at a sink at slow, driver\
+            [format %.0f $distance] um from its $count sinks (spread [format %.0f $spread] um), which take a $driver_cell at their centroid\
+            (their inputs' hold [format %.3f $hold_in] ns, outputs' setup [format %.3f $setup_out] ns)"
+        continue
+    }
+    set cells [larger_drives $driver_cell]
     if {![llength $cells]} {
         puts "routed_eco: clock net [$net getName] reads [format %.3f $worst] ns at a sink and its driver is at its largest drive"
         continue
     }
     resize [$driver getInst] [lindex $cells 0]
     incr clock_sized
-    puts "routed_eco: clock net [$net getName], [format %.3f $worst] ns at a sink at slow, driver sized to [lindex $cells 0]"
+    puts "routed_eco: clock net [$net getName], [format %.3f $worst] ns at a sink at slow, driver\
+        [format %.0f $distance] um from its sinks (spread [format %.0f $spread] um), sized to [lindex $cells 0]"
 }
-puts "routed_eco: $clock_sized clock drivers sized up for the typical clock-pin slew"
+puts "routed_eco: $clock_sized clock drivers sized up and $clock_buffered clock leaves buffered at their sinks for the typical clock-pin slew"
 
 # Removal: an asynchronous reset pin fed from an input port's buffer alone is timed against the port's
 # budget in shift mode, where the tester drives rst_n, and in trial P33 the reset synchronizer's two
