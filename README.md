@@ -11,7 +11,7 @@ the collector.
 
 <img src="runs/pi0_veto_trial_route.png" alt="routed pi0_veto" width="600">
 
-The routed top of trial P35, main's design for release 1.2, not yet released
+The routed top of trial P39, main's design for release 1.2, not yet released
 (4118.88 x 1058.40 um), the tiles filling the two end columns of the SRAM
 spine. Release 1.1's routed top (run P27) is
 [runs/pi0_veto_route.png](runs/pi0_veto_route.png).
@@ -30,56 +30,67 @@ made, so release 1.2 is not yet released and row `release_1_2` stays open;
 the figures below are those of trial builds of main's committed files, each
 named.
 
-The top of trial P35 (commit 40bb59c's flow on P33's final database, the
-tile of P29T beside it) ended `SIGNOFF PASS` with 30 checks in `signoff run
---record` (run P35R, the kit's extra DRC rules included, lock compared,
-[runs/trial_p35_pi0_veto_signoff.txt](runs/trial_p35_pi0_veto_signoff.txt)),
+The top of trial P39 (main's routed ECO on the final database of trial P33,
+the tile of P29T beside it) ended `SIGNOFF PASS` with 30 checks in `signoff
+run --record` (run P39R, the kit's extra DRC rules included, lock compared,
+[runs/trial_p39_pi0_veto_signoff.txt](runs/trial_p39_pi0_veto_signoff.txt)),
 and the tile of P29T `SIGNOFF PASS` with 28 (run P29R_tile,
 [runs/trial_p29t_pair_tile_signoff.txt](runs/trial_p29t_pair_tile_signoff.txt));
 their figures are the record in `runs/signoff.csv`. Both sign-offs ran both
-modes, `func` and `shift`, at the slow, typical and fast corners. The design
-is at full size (census P35H, [runs/p35_census.txt](runs/p35_census.txt)):
-the top's units `u_feeder`, `u_config`, `u_crossbar`, `u_lists`,
-`u_sequencer`, `u_collector` and `u_reset_sync`, the twelve SRAMs and the
-tiles `u_tile0` to `u_tile3` (each with `u_reg_file`, `u_lane0`, `u_lane1`,
-`u_scheduler` and `u_flags`), 34,535 top cells and 20,542 a tile, 116,703 in
-all. The breakdown PB3 on P35's build is
-[runs/power_breakdown_p35.txt](runs/power_breakdown_p35.txt). On P35's build the
-project's top-level checks passed with their fault cases (routed floorplan
-at 52.1%, channels, TopMetal2, four-state reset, scan shift, current
-density, hand-off views, `check-clock-tree` in both modes at every corner,
-`check-sram-hold-cells` at 44 cells), but for two: `check-flat-timing` failed
-func-mode hold at fast by 0.008 ns, from the input `in_valid` to
-`u_feeder.word_valid`, whose clock lies 0.207 ns after the input budget's
-reference in the flat design (sign-off's own hold on the same layout:
-+0.056 ns), and shift-mode removal at fast into the reset synchronizer by
-0.031 ns; and the stricter antenna deck found one gate inside
-`u_lists.u_list2_1` at a cumulative ratio of 201.77 against 200 on Metal4
-and above. Main's routed ECO now puts delay cells at the 27 register inputs
-that an input port reaches with under 0.15 ns of hold, a `sg13g2_buf_1` and
-a `sg13g2_dlygate4sd2_1` before the reset pins that `rst_n` drives, and a
-diode beside each of the 29 SRAM inputs driven from over 250 um. Trial P36,
-that routed ECO on P35's final database, passes `check-flat-timing` in both
-modes at every corner (hold at fast +0.046 ns in func and +0.043 ns in
-shift, setup at slow +0.051 ns) and the stricter antenna deck with no
-marker; its sign-off has not yet run.
+modes, `func` and `shift`, at the slow, typical and fast corners. A clean
+`make signoff` from a clone of 32889e2 (run P37, stopped after its top's
+routed ECO) rebuilt the same layouts byte for byte: its tile's GDS equals
+P29T's and ended `SIGNOFF PASS` with 29 checks, lock compared, and its top's
+final database equals P33's and its routed ECO P36's, so a clean build of
+main gives P39's top. The design is at full size (census P39H,
+[runs/p39_census.txt](runs/p39_census.txt)): the top's units `u_feeder`,
+`u_config`, `u_crossbar`, `u_lists`, `u_sequencer`, `u_collector` and
+`u_reset_sync`, the twelve SRAMs and the tiles `u_tile0` to `u_tile3` (each
+with `u_reg_file`, `u_lane0`, `u_lane1`, `u_scheduler` and `u_flags`), 34,653
+top cells and 20,542 a tile, 116,821 in all. The breakdown PB4 on P39's build
+is [runs/power_breakdown_p39.txt](runs/power_breakdown_p39.txt). On P39's
+build every one of the project's top-level checks passed with its fault
+case: routed floorplan at 52.2%, channels, TopMetal2, four-state reset,
+scan shift through all twelve chains, current density, hand-off views,
+`check-flat-timing` in both modes at every corner, `check-clock-tree` in both
+modes at every corner, `check-sram-hold-cells` at 44 cells, and the stricter
+antenna deck with no marker. `make proofs` at 32889e2 (run M4) passed every
+proof with every failing case.
+
+On trial P35 two of those checks had failed: `check-flat-timing` read -0.008
+ns of hold at fast from `in_valid` to `u_feeder.word_valid` (func) and
+-0.031 ns of removal into the reset synchronizer (shift), since an input's
+budget counts from a mean clock arrival that the tiles' registers make
+earlier in the flat design than at the top alone; and the stricter deck
+found one gate inside `u_lists.u_list2_1` at a cumulative ratio of 201.77
+against 200. The routed ECO now puts a delay cell at each of the 27 register
+inputs that an input port reaches with under 0.15 ns of hold, a
+`sg13g2_buf_1` and a `sg13g2_dlygate4sd2_1` before the reset pins that
+`rst_n` drives, and a diode beside each of the 29 SRAM inputs driven from
+over 250 um (trial P36: flat hold at fast +0.046 ns, no antenna marker). The
+rerouted wire of one crossbar clock leaf, whose buffer stood 725 um from its
+flip-flops, then read 187 ps at typical in sign-off against 150 (run P36R),
+so such a leaf now takes a buffer at its flip-flops when they lie within
+100 um of their centroid (trial P38 buffered a spread leaf too, which read
+169 ps; P39 passed at 126 ps). The worst setup slack at the top is now the
+maximum delay from `rst_n` through the new reset cells, +0.092 ns.
 
 | Part | Release 1.1 (P27, PB1) | Main, release 1.2's design (trials) |
 | --- | --- | --- |
-| Power at typical on the workload, sign-off | 115.4 mW | 70.12 mW (P35R) |
+| Power at typical on the workload, sign-off | 115.4 mW | 70.15 mW (P39R) |
 | Each tile, sign-off | 13.96 mW | 8.32 mW (P29R_tile) |
-| Breakdown, whole block | 117.19 mW (PB1) | 71.32 mW (PB3 on P35) |
-| Top clock network, breakdown | 21.17 mW | 12.72 mW (PB3) |
-| Top flip-flops, breakdown | 21.40 mW | 10.86 mW (PB3); combinational 6.63, SRAMs 6.70, tiles 8.53 to 8.71 each |
-| Top flip-flops behind clock gates | 1,644 of 4,642 | 4,501 of 4,654 (96.7%, PB3 on P35's layout); 16 in groups of eight or more under 90% left ungated (`queue_valid`, 67.6%) |
+| Breakdown, whole block | 117.19 mW (PB1) | 71.36 mW (PB4 on P39) |
+| Top clock network, breakdown | 21.17 mW | 12.74 mW (PB4) |
+| Top flip-flops, breakdown | 21.40 mW | 10.86 mW (PB4); combinational 6.65, SRAMs 6.70, tiles 8.53 to 8.71 each |
+| Top flip-flops behind clock gates | 1,644 of 4,642 | 4,501 of 4,654 (96.7%, PB4 on P39's layout); 16 in groups of eight or more under 90% left ungated (`queue_valid`, 67.6%) |
 | Tile flip-flops behind clock gates | register file 624 of 624 | 1,324 of 1,347, register file 624 of 624 |
-| SRAM clock pins ahead of the top's median, slow | 0.482 to 0.703 ns | 0.754 to 0.919 (P35; each SRAM's own pin registers 1.060 to 1.269 ns after it) ns |
-| Delay cells on SRAM inputs | 730 of 1,681 | 44 of 1,851 (371 more on the SRAM pin registers' inputs) |
+| SRAM clock pins ahead of the top's median, slow | 0.482 to 0.703 ns | 0.755 to 0.919 ns (P39; each SRAM's own pin registers 1.061 to 1.272 ns after it) |
+| Delay cells on SRAM inputs | 730 of 1,681 | 44 of 1,851 hold cells (P39H; 371 more on the SRAM pin registers' inputs, and the routed ECO's 27 input-hold cells at register inputs) |
 | Tile die, utilization | 1109.76 x 510.30 um, 49.8% | 1053.60 x 510.30 um, 50.6% (P29T) |
-| Top die, utilization | 4262.88 x 1065.96 um, 51.6% | 4118.88 x 1058.40 um, 52.1% (P35) |
-| Top cells (routed, fill left out) | 613,753 um2, 34,469 cells | 594,383 um2, 34,535 cells (P35H) |
+| Top die, utilization | 4262.88 x 1065.96 um, 51.6% | 4118.88 x 1058.40 um, 52.2% (P39) |
+| Top cells (routed, fill left out) | 613,753 um2, 34,469 cells | 595,265 um2, 34,653 cells (P39R, P39H) |
 | Tile setup and hold, sign-off | +0.887 / +0.083 ns | +0.741 / +0.066 ns (P29R_tile) |
-| Top setup and hold, sign-off | +0.327 / +0.085 ns | +0.179 / +0.056 ns (P35R) |
+| Top setup and hold, sign-off | +0.327 / +0.085 ns | +0.092 / +0.055 ns (P39R) |
 
 What changed from 1.1, each for the reason that the baseline or a review
 gave:
@@ -109,18 +120,25 @@ gave:
 - The routed ECO also sizes clock leaves for the typical clock-pin slew, puts
   delay cells before the reset pins that `rst_n` drives directly (removal in
   shift mode) and diodes beside the hold cells that the tiles drive (the
-  stricter antenna deck), each found on trial P33, and, from trial P35,
-  delay cells at register inputs with thin hold from an input port (flat
-  timing) and diodes beside SRAM inputs driven from afar (the stricter
-  deck).
+  stricter antenna deck), each found on trial P33; and, from trials P35 to
+  P38, delay cells at register inputs with thin hold from an input port
+  (flat timing), diodes beside SRAM inputs driven from afar (the stricter
+  deck) and a buffer at the flip-flops of a clock leaf whose buffer stands
+  far from them (clock-pin slew).
 - `make power-breakdown`, the power plan's review, the SRAM window in
   `check-clock-tree`, `check-sram-hold-cells` with its fault case, and the
   pin-register reports, as listed in the run records.
 
-Not yet done for the release: the clean `make signoff` from a clone of main,
-the `--release` run at each level, the release record, census, hand-off
-manifests against 1.1 and the integration reference's tables. The figures and
-attempts are in [runs/power_1_2_trials.rst](runs/power_1_2_trials.rst) and
+Not yet done for the release: the clean `make signoff` from a clone of main
+(run P37 started on 32889e2, before the clock-leaf buffer, and was stopped
+after its top's routed ECO, once P36R had shown that its top would fail the
+clock-pin slew), the `--release` run at each level, the release record,
+census and hand-off manifests of the release run against 1.1
+(`scripts/handoff_changes.py` now reads 1.1's side from
+[runs/handoff_1_1.txt](runs/handoff_1_1.txt), since P27's build is gone),
+and the integration reference's tables, which are still release 1.1's. The
+figures and attempts are in
+[runs/power_1_2_trials.rst](runs/power_1_2_trials.rst) and
 [runs/README.rst](runs/README.rst).
 
 ## Release 1.1
@@ -251,7 +269,8 @@ condition.
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
 - `release_1_2`: release 1.2's release run (a clean `make signoff` from a
   clone of main, then `signoff run --release` at each level) has not been
-  made; main's design is signed off only in the trials named above.
+  made; main's design is signed off only in the trials named above, whose
+  layouts a clean build reproduces (run P37).
 
 What was noticed and left as it is stands in [runs/README.rst](runs/README.rst),
 section Noticed and left. What the chip must check itself is given in the
