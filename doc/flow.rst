@@ -58,7 +58,8 @@ Stages
        parasitics re-estimated, clock gates never cloned, then the timing and
        skew reports
    * - ``route``
-     - ``flow/steps/route.tcl``, with ``flow/steps/detail_route.tcl``
+     - ``flow/steps/route.tcl``, with ``flow/steps/detail_route.tcl`` and
+       ``flow/steps/diodes.tcl``
      - ``6_route.odb``, ``reports/route.*``
      - diodes at the input ports and at the hardened blocks' pins and the gates
        that they drive, global route with the level's layer adjustments,
@@ -74,7 +75,8 @@ Stages
        at nominal and at each corner's RC, the corner, timing, skew and area
        reports
    * - ``eco``
-     - ``flow/steps/routed_eco.tcl``, with ``flow/steps/eco_sizing.tcl``
+     - ``flow/steps/routed_eco.tcl``, with ``flow/steps/eco_sizing.tcl`` and
+       ``flow/steps/diodes.tcl``
      - ``7_eco.odb``, ``7_eco.def``, ``7_eco.v``, ``7_eco.spef``,
        ``7_eco.slow.spef``, ``7_eco.fast.spef``, ``reports/routed_eco*``
      - only at a level that has an ``eco.tcl`` (the top): sizing on the final

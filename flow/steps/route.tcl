@@ -1,4 +1,5 @@
 source flow/lib/session.tcl
+source flow/steps/diodes.tcl
 
 open_stage_corners 5_cts $repair_corners
 set clock_tree_built 1
@@ -18,10 +19,7 @@ foreach bterm [$block getBTerms] {
     set pin [$bterm getBBox]
     set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
     set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
-    set diode [odb::dbInst_create $block $diode_master input_diode_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
+    place_diode $block $diode_master input_diode_$diodes $net $x $y
     incr diodes
 }
 puts "route: $diodes diodes at input ports"

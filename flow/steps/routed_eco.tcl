@@ -6,6 +6,7 @@ source flow/lib/session.tcl
 source flow/steps/rc_corners.tcl
 source flow/steps/eco_sizing.tcl
 source flow/steps/detail_route.tcl
+source flow/steps/diodes.tcl
 
 # Setup: a driver on a path under TARGET that is at its largest drive and whose output slew is over
 # SLEW_LIMIT (ns) gets a buffer at its pin that drives the net's loads (named PREFIX_N). Such a driver
@@ -474,28 +475,13 @@ foreach inst [$block getInsts] {
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         set net [$output getNet]
-        set diode_points {}
-        foreach sink [$net getITerms] {
-            if {[[[$sink getInst] getMaster] getName] eq $antenna_cell} {
-                lappend diode_points [$sink getAvgXY]
-            }
-        }
+        set points [diode_points $net $antenna_cell]
         foreach sink [$net getITerms] {
             if {![$sink isInputSignal] || [[[$sink getInst] getMaster] getName] ne "sg13g2_dlygate4sd3_1"} continue
             lassign [$sink getAvgXY] found x y
-            set near 0
-            foreach point $diode_points {
-                lassign $point found_diode diode_x diode_y
-                if {abs($diode_x - $x) + abs($diode_y - $y) <= [ord::microns_to_dbu $diode_reach]} {
-                    set near 1
-                }
-            }
-            if {$near} continue
-            set diode [odb::dbInst_create $block $diode_master routed_eco_diode_$eco_diodes]
-            [$diode findITerm A] connect $net
-            $diode setLocation $x $y
-            $diode setPlacementStatus PLACED
-            lappend diode_points [list 1 $x $y]
+            if {[diode_within $points $x $y $diode_reach]} continue
+            place_diode $block $diode_master routed_eco_diode_$eco_diodes $net $x $y
+            lappend points [list 1 $x $y]
             incr eco_diodes
         }
     }
@@ -525,19 +511,8 @@ foreach inst [$block getInsts] {
             error "routed_eco: no pin shape for [$inst getName]/[[$input getMTerm] getName] or its driver"
         }
         if {abs($driver_x - $x) + abs($driver_y - $y) <= [ord::microns_to_dbu $sram_diode_distance]} continue
-        set near 0
-        foreach sink [$net getITerms] {
-            if {[[[$sink getInst] getMaster] getName] ne $antenna_cell} continue
-            lassign [$sink getAvgXY] found_diode diode_x diode_y
-            if {abs($diode_x - $x) + abs($diode_y - $y) <= [ord::microns_to_dbu $diode_reach]} {
-                set near 1
-            }
-        }
-        if {$near} continue
-        set diode [odb::dbInst_create $block $diode_master routed_eco_sram_diode_$sram_diodes]
-        [$diode findITerm A] connect $net
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
+        if {[diode_within [diode_points $net $antenna_cell] $x $y $diode_reach]} continue
+        place_diode $block $diode_master routed_eco_sram_diode_$sram_diodes $net $x $y
         incr sram_diodes
     }
 }
