@@ -30,9 +30,10 @@ made, so release 1.2 is not yet released and row `release_1_2` stays open;
 the figures below are those of trial builds of main's committed files, each
 named.
 
-The top of trial P39 (the routed ECO of b5615d5, as on main, on the final
-database of trial P33, which a clean build of main's flow reproduces; the
-tile of P29T beside it) ended `SIGNOFF PASS` with 30 checks in `signoff
+The top of trial P39 (the routed ECO of b5615d5, on the final database of
+trial P33, which a clean build of main's flow reproduces; main's later move
+of the diode code into one shared file writes byte-equal databases, run
+P39E; the tile of P29T beside it) ended `SIGNOFF PASS` with 30 checks in `signoff
 run --record` (run P39R, the kit's extra DRC rules included, lock compared,
 [runs/trial_p39_pi0_veto_signoff.txt](runs/trial_p39_pi0_veto_signoff.txt)),
 and the tile of P29T `SIGNOFF PASS` with 28 (run P29R_tile,
