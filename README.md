@@ -134,7 +134,9 @@ gave:
 Not yet done for the release: the clean `make signoff` from a clone of main
 (run P37 started on 32889e2, before the clock-leaf buffer, and was stopped
 after its top's routed ECO, once P36R had shown that its top would fail the
-clock-pin slew), the `--release` run at each level, the release record,
+clock-pin slew; trial P38's sign-off was likewise stopped in its DRC once
+`clocks` had failed, and P39R ran every check on the layout that replaced
+it), the `--release` run at each level, the release record,
 census and hand-off manifests of the release run against 1.1
 (`scripts/handoff_changes.py` now reads 1.1's side from
 [runs/handoff_1_1.txt](runs/handoff_1_1.txt), since P27's build is gone),
