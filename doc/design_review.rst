@@ -229,16 +229,18 @@ fixed, CR-2 and CR-3 are open.
    * - CR-2
      - A 100-cycle stall of ``out_ready`` during windows that are all in one
        sector. Such a list needs all 72 bank cycles of a window, so the
-       backlog is never worked off and every later window leaves about 207
-       cycles after its last cluster.
+       backlog is never worked off and every window accepted after the stall
+       leaves about 207 cycles after its last cluster. Windows in flight
+       during the stall leave up to about 250 cycles after their last
+       cluster, the stall included.
      - serious
      - Open. Either the latency condition is agreed as stated in the
        interface reference (a backlog is kept while every window fills one
        sector), or slack is bought by keeping the loaded records.
      - ``stalls`` holds the kept backlog to the 72-cycle period only
    * - CR-3
-     - A one-sector window of more than 130 clusters followed by full-rate
-       64-cluster windows in the same sector. The long window's last record
+     - A window of more than 130 clusters, in one sector or spread, followed
+       by full-rate 64-cluster windows. The long window's last record
        leaves too late to free a flag slot, so the gap three windows later
        is delayed once: the period is 73 cycles after a 131-cluster window,
        92 after 150 and 198 after 256.

@@ -1187,11 +1187,13 @@ Known weaknesses
      - Effect
    * - CR-2 (design review, open)
      - a stall of ``out_ready`` during windows that all fill one sector
-     - the backlog is never worked off, and every later window leaves about
-       207 cycles after its last cluster, past the 160-cycle latency
+     - the backlog is never worked off, and every window accepted after the
+       stall leaves about 207 cycles after its last cluster, past the
+       160-cycle latency (windows in flight during the stall up to about 250,
+       the stall included)
    * - CR-3 (design review, open)
-     - a one-sector window of more than 130 clusters, followed by full-rate
-       64-cluster windows in the same sector
+     - a window of more than 130 clusters, in one sector or spread, followed
+       by full-rate 64-cluster windows
      - the period slips once, to 73 cycles after 131 clusters, 92 after 150
        and 198 after 256
    * - DR-12 SRAM clock tap (open)

@@ -390,9 +390,9 @@ Flow control
 ============
 
 ``in_ready`` is high only while every resource that the next word could take
-has room: one free entry in each list bank, one free place in the reply queue,
-and no input gap or closed window in force. A word's resources are known from
-its own bits, so no accepted word is ever dropped or overwritten.
+has room: one free entry in each list bank, one free place in the reply queue
+of four, and no input gap or closed window in force. A word's resources are
+known from its own bits, so no accepted word is ever dropped or overwritten.
 
 After the block accepts the last cluster of a window, ``in_ready`` stays low
 until that window's input gap has passed. The gap is 8 cycles long and ends
@@ -400,7 +400,11 @@ the load of the window into the tiles; it starts in the cycle after the last
 word at the earliest. So at most one closed window waits for the tiles, and
 windows are taken no faster than the tiles take them. In steady state with
 ``out_ready`` high and windows of 64 words, one window is accepted every 72
-cycles (64 input cycles and the 8-cycle gap).
+cycles (64 input cycles and the 8-cycle gap). This is the period of windows
+without reads, because a full reply queue holds the input until a reply can
+leave. At full rate, windows of 56 clusters with 4 writes and 4 reads each
+are up to 82 cycles apart, and 6 reads before each window of 64 clusters
+give periods of up to 137 cycles.
 
 A stall of ``out_ready`` holds records in the block. The tiles start a window
 only while one of three flag slots in the collector is free, so a long stall

@@ -43,8 +43,9 @@ Calibration and direction, in ``cluster_feeder``:
 
 The products ``raw * gain`` (12 x 16 bits) and ``theta_sin * phi_cos``
 (16 x 16 bits, signed) are formed in two stages: the second operand is split
-into its upper byte (signed) and lower byte (unsigned), the two partial
-products are registered, and the shifted sum follows in the next stage.
+into its upper byte (unsigned for the gain, signed for ``phi_cos`` and
+``phi_sin``) and lower byte (unsigned), the two partial products are
+registered, and the shifted sum follows in the next stage.
 
 Pair mass, in each ``pair_lane``, for records i and j:
 

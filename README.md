@@ -221,7 +221,7 @@ ran both modes, `func` and `shift`, at the slow, typical and fast corners.
 | Target (specification) | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Window period | at most 72 cycles | 72 | bench `workload`; P27 (signoff) |
-| Window latency | at most 160 cycles, under the interface's condition | 150 (`workload`); 217 and 342 cycles after one-sector windows of 131 and 256 clusters, outside the condition (case `long_window`, design review CR-3, open) | P27 (signoff); bench commit ec26816 |
+| Window latency | at most 160 cycles, under the interface's condition | 150 (`workload`); 217 and 342 cycles for windows of 131 and 256 clusters, outside the condition (case `long_window`, design review CR-3, open) | P27 (signoff); bench commit ec26816 |
 | Coverage | lines and branches at least 90% | top bench lines 100%, branches 99.2%; tile 100% and 100% | P27 (signoff, both levels) |
 | Tile setup, slow corner | WNS >= 0 | +0.887 ns (signoff, max RC) | P27 |
 | Tile hold, every corner | >= 0 | +0.083 ns (signoff, fast) | P27 |
@@ -267,9 +267,11 @@ with its full figures. CR-2 and CR-3 stay open under the interface's
 condition.
 
 - `collector_backlog`: design review CR-2, a backlog left by a 100-cycle
-  `out_ready` stall is kept while every window fills one sector (207 cycles).
+  `out_ready` stall is kept while every window fills one sector (207 cycles
+  for every window accepted after the stall).
 - `collector_long_window`: design review CR-3, the period slips once after a
-  one-sector window of over 130 clusters (73 cycles after 131, 198 after 256).
+  window of more than 130 clusters, in one sector or spread, followed by
+  full-rate 64-cluster windows (73 cycles after 131, 198 after 256).
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
 - `release_1_2`: release 1.2's release run (a clean `make signoff` from a
   clone of main, then `signoff run --release` at each level) has not been
