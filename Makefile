@@ -253,21 +253,28 @@ clean:
 .PHONY: check-floorplan check-floorplan-fault check-log-fault check-async-reset check-async-reset-fault
 ASYNC_RESET_ALLOWED := u_reset_sync.early_stage* u_feeder.in_ready* u_collector.out_valid*
 
-# only the early synchronizer stages, in_ready and out_valid may be cleared between clock edges
+# only the early synchronizer stages, in_ready and out_valid may be cleared between clock edges, and
+# none of them may reach an SRAM wrapper through logic alone
 check-async-reset: synth-top
 	$(MAKE) LEVEL=pair_tile synth
-	CHECK_NETLIST=build/pi0_veto/1_synth.v CHECK_TOP=pi0_veto CHECK_ALLOWED='$(ASYNC_RESET_ALLOWED)' \
+	CHECK_NETLIST=build/pi0_veto/1_synth.v CHECK_TOP=pi0_veto CHECK_ALLOWED='$(ASYNC_RESET_ALLOWED)' CHECK_SRAMS=12 \
 	    sta -no_splash -exit scripts/check_async_reset.tcl | grep -v '^Warning' | tee build/pi0_veto/reports/check_async_reset.txt
-	CHECK_NETLIST=build/pair_tile/1_synth.v CHECK_TOP=pair_tile CHECK_ALLOWED='' \
+	CHECK_NETLIST=build/pair_tile/1_synth.v CHECK_TOP=pair_tile CHECK_ALLOWED='' CHECK_SRAMS=0 \
 	    sta -no_splash -exit scripts/check_async_reset.tcl | grep -v '^Warning' | tee build/pair_tile/reports/check_async_reset.txt
 
 check-async-reset-fault:
 	mkdir -p build/faults
-	if CHECK_NETLIST=tests/cases/async_reset_bad.v CHECK_TOP=async_reset_bad CHECK_ALLOWED='$(ASYNC_RESET_ALLOWED)' \
+	if CHECK_NETLIST=tests/cases/async_reset_bad.v CHECK_TOP=async_reset_bad CHECK_ALLOWED='$(ASYNC_RESET_ALLOWED)' CHECK_SRAMS=0 \
 	    sta -no_splash -exit scripts/check_async_reset.tcl > build/faults/check_async_reset.txt 2>&1; then \
 	    echo "check_async_reset passed a register cleared by the raw reset"; exit 1; fi
 	grep -q "^FAIL u_feeder.table_addr" build/faults/check_async_reset.txt
-	echo "check_async_reset failed the bad netlist as it should"
+	if CHECK_NETLIST=tests/cases/async_reset_reach_bad.v CHECK_TOP=async_reset_reach_bad CHECK_ALLOWED='$(ASYNC_RESET_ALLOWED)' CHECK_SRAMS=1 \
+	    sta -no_splash -exit scripts/check_async_reset.tcl > build/faults/check_async_reset_reach.txt 2>&1; then \
+	    echo "check_async_reset passed in_ready reaching an SRAM access enable"; exit 1; fi
+	grep -q '^FAIL u_feeder.in_ready.*reaches SRAM wrapper u_feeder.u_gain0 .*memory_enable' build/faults/check_async_reset_reach.txt
+	grep -q '^FAIL u_collector.out_valid.*reaches through logic alone u_feeder.accept_enable.* (u_feeder.u_gain0), a register that decides' \
+	    build/faults/check_async_reset_reach.txt
+	echo "check_async_reset failed both bad netlists as it should"
 check-floorplan: place
 	CHECK_DATABASE=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(BUILD)/reports/check_floorplan.txt
 

@@ -176,8 +176,13 @@ checked against the design as it stands, and the result is the last column.
      - serious
      - Every register other than the first synchronizer stages, ``in_ready``
        and ``out_valid`` is reset synchronously by a reset that is asserted
-       and released at clock edges.
-     - the project's asynchronous-reset netlist check, ``reset_tables``
+       and released at clock edges. ``in_ready`` and ``out_valid`` drive only
+       their ports, and the feeder takes words on ``accept_enable``, a copy
+       of ``in_ready`` that changes only at clock edges, so no register
+       cleared between edges reaches an SRAM wrapper through logic.
+     - the project's asynchronous-reset netlist check, which also follows
+       each register cleared between edges through the logic it drives,
+       ``reset_tables``
    * - SR-4
      - The last mark was stored with the record of the last-cluster word. If
        that cluster overflowed, or lay in sector 0, the record marked last
@@ -423,3 +428,86 @@ feeder tables' address registers, which load from ``in_data`` and so are
 port registers, now clocked later than the mean that sign-off's port-skew
 rule counts from. They are judged by ``check-clock-tree`` and by sign-off's
 clock check on the routed top.
+
+Review of the edge-timed acceptance
+===================================
+
+The port ``in_ready`` fell between edges when ``rst_n`` fell, and ``accept``
+reached the table SRAM wrappers' access enables and gate latches through logic
+alone, so a reset just before an edge could write a table entry that nobody
+addressed. The plan gave the feeder an edge-timed copy of ``in_ready``
+(``accept_enable``) and extended the asynchronous-reset netlist check. It was
+reviewed, before the layout run, by a reviewer with no part in it, given the
+requirements and the plan and reading the interface reference (Reset) and the
+RTL of the units concerned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RA-1
+     - ``out_valid`` is also cleared between edges, and ``advance``,
+       ``reply_pop``, the feeder's reply count and ``ready_next`` carry its
+       fall to ``accept_enable``. With the reply queue full and a table write
+       held on the input, ``accept_enable`` can sample the change at the first
+       edge and hand a disagreeing enable to the wrappers one edge later.
+     - serious
+     - ``out_valid`` drives only its port. The collector's handshake runs on
+       ``output_valid``, a copy without the asynchronous clear.
+     - the project's asynchronous-reset netlist check and its second fault
+       case
+   * - RA-2
+     - The planned check stopped at the first register and counted only
+       endpoints inside an SRAM wrapper, so it passed the path of RA-1.
+     - serious
+     - The check also fails where a register cleared between edges reaches,
+       through logic alone, a register whose own output reaches a wrapper
+       through logic alone (a register that decides an SRAM access).
+     - ``check-async-reset-fault`` (the ``out_valid`` to ``accept_enable``
+       case)
+   * - RA-3
+     - The mend holds only while ``in_valid`` and ``in_data`` change at clock
+       edges. A sender that clears them with ``rst_n`` gives the same partial
+       address from outside the block.
+     - serious
+     - The interface and integration references require both to change only
+       after rising edges of ``clk``, also as ``rst_n`` falls.
+     - interface reference (Reset), an obligation of the sender
+   * - RA-4
+     - The interface's statements that no word is accepted in reset and that
+       no table entry changes otherwise become false, and the third edge
+       (when ``rst_n`` falls just before the first) was not named.
+     - minor
+     - The references state which edges can still take a word, that a table
+       write taken there leaves the entry old or new and no other entry
+       changed, and what the receiver of ``out_valid`` sees.
+     - interface and integration references (Reset)
+   * - RA-5
+     - No bench case holds a table write on the input at several offsets
+       before the first edge and reads every table back.
+     - minor
+     - Open. The testbench is fixed for this release. Its reset cases offer
+       the next word through every reset (``reset_tables``,
+       ``reset_traffic``, ``reset_random``) and pass, but a zero-delay bench
+       cannot show the sampling race that the mend removes.
+     - not covered
+   * - RA-6
+     - ``accept`` can still be high at the third edge, where the core reset
+       clears the wrappers' access enables.
+     - note
+     - Kept. The pin registers only reload, and every enable, count and
+       queue is cleared at that edge.
+     - ``reset_traffic``, ``reset_random``
+   * - RA-7
+     - The two copies of each port register could be merged in synthesis,
+       and ``accept_enable`` inherits the input's internal loop.
+     - note
+     - They differ in their clears, so they are not merged: the synthesized
+       netlist holds ``accept_enable`` and ``output_valid`` beside the two
+       port registers. Both paths are timed by sign-off.
+     - the project's asynchronous-reset netlist check, sign-off timing

@@ -855,6 +855,9 @@ time is 4 cycles of ``clk``.
      - Behaviour
    * - ``rst_n`` falls
      - ``in_ready`` and ``out_valid`` fall at once, without a clock edge
+   * - first and second rising edges after the fall
+     - a word offered there can still be taken although ``in_ready`` is low
+       (also at the third, when ``rst_n`` falls just before the first)
    * - second rising edge after the fall
      - the reset of every other register is asserted
    * - fourth rising edge after ``rst_n`` rises
@@ -874,8 +877,19 @@ Every cluster, window, record and reply in the block is discarded, and
 ``mass_lo``, ``mass_hi``, ``strip[k]`` and the counters return to their reset
 values, so no record is vetoed until the bounds are written again. The gain,
 theta and phi tables live in SRAM and keep their contents through a reset.
-Every table write accepted before ``rst_n`` fell is completed. The contents
-are undefined at power-up.
+The block takes words on a copy of ``in_ready`` that changes only at clock
+edges, and its output handshake runs on a copy of ``out_valid`` of the same
+kind, so that no logic behind the ports sees ``rst_n`` fall between edges.
+Every table write accepted before ``rst_n`` fell, or taken at the edges after
+it while ``in_ready`` was already low, is made in full at its own address, so
+that entry holds its old or its new value and no other entry changes. A
+sender that keeps its word offered across those edges, as valid and ready
+require, causes at most a repeat of that one write. A sender that must be sure
+of it writes the entry again, or reads it back, after the reset. The sender's
+``in_valid`` and ``in_data`` must change only after rising edges of ``clk``,
+also as ``rst_n`` falls, since the block samples them at those edges. On the
+output side the receiver sees ``out_valid`` fall without a handshake, and the
+word that was offered is lost. The contents are undefined at power-up.
 
 
 Port budgets

@@ -428,12 +428,23 @@ Reset
 time is 4 cycles of ``clk``.
 
 * When ``rst_n`` falls, ``in_ready`` and ``out_valid`` fall at once, without a
-  clock edge. No word is accepted and none is offered until the block is out
-  of reset.
+  clock edge. No word is offered until the block is out of reset.
 * Inside, the reset is asserted at the second rising edge after ``rst_n``
   falls and released at the fourth rising edge after it rises.
-  Every table write accepted before ``rst_n`` fell is completed; no table
-  entry changes otherwise.
+* The block takes a word on a copy of ``in_ready`` that changes only at
+  clock edges, so a word offered at the first or second rising edge after
+  ``rst_n`` falls can still be taken although ``in_ready`` is low (also at the
+  third, when ``rst_n`` falls just before the first). A table write taken
+  there is made in full, at its own address with its own data and mask, so
+  the entry holds either its old or its new value. Every other word offered
+  then has no effect and gets no reply. A sender that must be sure of such a
+  write offers it again, or reads the entry back, after the reset.
+* Every table write accepted before ``rst_n`` fell is completed. No table
+  entry changes other than by these writes.
+* ``in_valid`` and ``in_data`` must change only after rising edges of
+  ``clk``, also while ``rst_n`` falls, because the block samples them at the
+  edges after the fall. A sender that clears them asynchronously with
+  ``rst_n`` can give a table write a partial address.
 * Every cluster, window, record and reply in the block is discarded.
   ``mass_lo``, ``mass_hi``, ``strip[k]`` and the counters return to their
   reset values. The tables keep their contents.

@@ -348,9 +348,14 @@ The slow-corner clock-to-output of the SRAMs is 5.3 to 5.5 ns, so every SRAM
 output goes straight into a register placed at its pins, and selection
 follows that register. The registers that drive SRAM pins have no reset. The
 wrappers clear ``A_MEN`` at a clock edge. The logic that feeds the SRAM pin
-registers is reset synchronously, by a reset that is both asserted and
-released at clock edges, so a reset can never give a pin register a partial
-address while its write enable is still high.
+registers, their clock gates and the access enables is reset synchronously,
+by a reset that is both asserted and released at clock edges. No register
+that is cleared between edges reaches it: ``in_ready`` and ``out_valid``,
+which fall as soon as ``rst_n`` does, drive only their ports, and the feeder
+takes words on ``accept_enable``, a copy of ``in_ready`` without the
+asynchronous clear. So a reset can never give a pin register a partial
+address while its write enable is still high, and every table access is
+made in full or not at all.
 
 SRAM power intent
 -----------------

@@ -57,7 +57,11 @@ module cluster_feeder #(
 
   localparam int LIST_LIMIT = 256;
 
-  assign accept = in_valid & in_ready;
+  // The port's in_ready falls as soon as rst_n does, between edges. A word is taken by its edge-timed
+  // copy instead, so that every register and clock gate behind the port sees one settled decision.
+  logic accept_enable;
+
+  assign accept = in_valid & accept_enable;
 
   // table requests, clusters and configuration words share the port by slot
   logic       port_cluster;
@@ -344,6 +348,14 @@ module cluster_feeder #(
       in_ready <= 1'b0;
     end else begin
       in_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_enable <= 1'b0;
+    end else begin
+      accept_enable <= ready_next;
     end
   end
 

@@ -608,6 +608,7 @@ module veto_collector #(
   logic               last_record;
   logic               advance;
   logic               send_reply;
+  logic               output_valid;
 
   assign out_flags = slot_flags[out_slot];
   assign own_flag = out_flags[{staged_sector, staged_index}];
@@ -616,7 +617,7 @@ module veto_collector #(
 
   assign record_ready = staged_valid & slot_valid[out_slot];
   assign last_record = own_sent + 11'd1 == queue_own[out_window];
-  assign advance = ~out_valid | out_ready;
+  assign advance = ~output_valid | out_ready;
   assign send_record = advance & record_ready;
   assign send_reply = advance & ~record_ready & reply_valid;
   assign reply_pop = send_reply;
@@ -683,7 +684,8 @@ module veto_collector #(
     end
   end
 
-  // output register, veto records ahead of read replies
+  // Output register, veto records ahead of read replies. The port's out_valid falls as soon as rst_n
+  // does, between edges, so the handshake inside runs on its edge-timed copy.
   always_ff @(posedge clk or negedge rst_early_n) begin
     if (!rst_early_n) begin
       out_valid <= 1'b0;
@@ -691,6 +693,14 @@ module veto_collector #(
       out_valid <= 1'b0;
     end else if (advance) begin
       out_valid <= record_ready | reply_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else if (advance) begin
+      output_valid <= record_ready | reply_valid;
     end
   end
 
