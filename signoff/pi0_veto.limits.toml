@@ -77,3 +77,10 @@ max = 160
 [[goal]]
 figure = "die_area_um2"
 max = 4600000
+
+# the die plan's 4:1 strip: die width over die height
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.98
+max = 4.02

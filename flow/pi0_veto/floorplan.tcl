@@ -88,7 +88,8 @@ set column_height [expr {2 * $tile_height + $tile_channel}]
 
 # The core holds the tiles, the SRAMs with their keep-outs and the top's cells at the target utilization,
 # with the routed top's growth over its synthesized cells. Its height follows from the die's aspect, in
-# whole rows and at least the SRAM stack and the tile column, and its width from the area. Keep-outs
+# whole rows and at least the SRAM stack and the tile column, and its width from the area, but never less
+# than the die's aspect gives at that height, since the strip is fixed by the die plan. Keep-outs
 # against the core edge or against each other cover less than their sum, so the sizing is repeated
 # from the placed keep-outs until it settles.
 set margin_x [snap $core_margin $site_width]
@@ -104,7 +105,8 @@ for {set round 0} {$round < 6} {incr round} {
     set linear [expr {2 * $core_aspect * $margin_y - 2 * $margin_x}]
     set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $core_aspect * $core_area)) / (2 * $core_aspect)}]
     set core_height [snap [expr {max($core_height, $stack_height, $column_height)}] $row_height]
-    set core_width [snap [expr {$core_area / $core_height}] $site_width]
+    set strip_width [expr {$core_aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
+    set core_width [snap [expr {max($core_area / $core_height, $strip_width)}] $site_width]
 
     # tiles at the ends, pin edges towards the spine, two to a column and filling it
     set channel [expr {$core_height - 2 * $tile_height}]
