@@ -19,12 +19,14 @@ proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-# The rails stop a block halo, in whole sites, short of an SRAM's west and east edges. A TopMetal1 strap
-# over a rail's end with less than a via's width of rail under it gets no via there (PDN-0110), so each
-# SRAM moves by whole sites, the least distance in the direction given, until neither rail end lies
-# under a strap or within half a micron of one.
-proc clear_of_straps {x width direction} {
-    set gap [snap $::block_halo $::site_width]
+# The rails stop a block halo, in whole sites, short of an SRAM's west and east edges, and a tile's
+# Metal5 supply ends at its edges. A TopMetal1 strap over such an end with less than a via's width of
+# metal under it gets no via there (PDN-0110), so each block moves by whole sites, the least distance
+# in the direction given, until neither end lies under a strap or within half a micron of one.
+proc clear_of_straps {x width direction {gap -1}} {
+    if {$gap < 0} {
+        set gap [snap $::block_halo $::site_width]
+    }
     set half_pitch [expr {$::strap_pitch / 2}]
     for {set step 0} {$step < 200} {incr step} {
         set trial [expr {$x + $direction * $step * $::site_width}]
@@ -49,6 +51,26 @@ foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
 set tile_master [$tile(u_tile0) getMaster]
 set tile_width [micron [$tile_master getWidth]]
 set tile_height [micron [$tile_master getHeight]]
+
+# the tile's supply stripes on Metal5, in its own coordinates
+set supply_low $tile_width
+set supply_high 0.0
+foreach term [$tile_master getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "Metal5"} {
+                set supply_low [expr {min($supply_low, [micron [$box xMin]])}]
+                set supply_high [expr {max($supply_high, [micron [$box xMax]])}]
+            }
+        }
+    }
+}
+if {$supply_high <= $supply_low} {
+    error "floorplan: the tile abstract has no Metal5 supply"
+}
 
 set gain_master RM_IHPSG13_1P_256x16_c2_bm_bist
 set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -107,6 +129,9 @@ for {set round 0} {$round < 6} {incr round} {
     set core_height [snap [expr {max($core_height, $stack_height, $column_height)}] $row_height]
     set strip_width [expr {$core_aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
     set core_width [snap [expr {max($core_area / $core_height, $strip_width)}] $site_width]
+    # the east tiles stand mirrored at the core's end, so the core grows until their supply ends clear the straps
+    set supply_start [expr {$core_width - $supply_high}]
+    set core_width [expr {[clear_of_straps $supply_start [expr {$supply_high - $supply_low}] 1 0.0] + $supply_high}]
 
     # tiles at the ends, pin edges towards the spine, two to a column and filling it
     set channel [expr {$core_height - 2 * $tile_height}]
