@@ -55,21 +55,21 @@ south pins.
 Outline
 =======
 
-The top's utilization is its routed standard-cell area, fill excluded, over
-the free rows: the core less the tiles, the SRAMs, their keep-outs and every
-hard placement blockage (the specification, section Sizes). The core is sized
-so that this comes to 52%. The top's cells are counted at their routed size,
-the synthesized area grown by 1.1446. That is the growth of the routed top in
-trial P28K, which built release 1.1's netlist with the clock tree of release
-1.2 (buffers sized for their loads, the SRAM clock chains): 572,615 um2 routed
-over 500,266 um2 synthesized, against release 1.1's 1.2268 (run P27), whose
-tree of ``sg13g2_buf_16`` and 730 delay cells on the SRAM inputs took about
-41,000 um2 more. The tiles fill their columns, which take no top cells, so a
-column counts in full. Keep-outs are clipped at the core edge and counted once
-where they meet, so the script repeats the sizing from the placed keep-outs
-until it settles. The height follows from the die's aspect of 4, rounded up to
-whole rows, but not below the tile column, and the width from the area, in
-whole sites.
+The die plan gives the top a 4:1 strip between the cluster finder and the
+link block. The tiles fill the columns at its ends, so the column sets the
+height and the strip's aspect sets the width. The top's utilization is its
+routed standard-cell area, fill excluded, over the free rows: the core less
+the tiles, the SRAMs, their keep-outs and every hard placement blockage (the
+specification, section Sizes). The script first sizes the core for 52%, with
+the top's cells counted at their routed size, the synthesized area grown by
+1.1924. That is the growth of trial P29's routed top (1.1995) less the 246
+hold cells that the SRAM pin registers' delay took out at the clock stage in
+trial P31. The tiles fill their columns, which take no top cells, so a column
+counts in full. Keep-outs are clipped at the core edge and counted once where
+they meet, so the sizing repeats from the placed keep-outs until it settles.
+The height is the larger of the aspect's and the tile column's, in whole
+rows, and the width the larger of the area's and the 4:1 strip's at that
+height, in whole sites.
 
 .. list-table::
    :header-rows: 1
@@ -81,27 +81,37 @@ whole sites.
    * - Tile columns with the row cut on their spine edge, SRAMs and keep-outs,
        counted once
      - 3,103,536 um2
-   * - Top cells, 497,672 um2 synthesized with scan and without synthesis
-       buffers, grown by 1.1446
-     - 569,635 um2
+   * - Top cells, 499,002 um2 synthesized with scan and without synthesis
+       buffers, grown by 1.1924
+     - 595,010 um2
    * - Room for them at 52%
-     - 1,095,452 um2
+     - 1,144,249 um2
    * - Margins, whole sites and rows
      - 10.08 um and 11.34 um
    * - Core height: the tile column, two tiles and a 15.12 um channel, above
-       the aspect's 1,016 um
+       the aspect's 1,022 um
      - 1035.72 um (274 rows)
-   * - Core width from the area, up to whole sites of 0.48 um
-     - 4054.56 um
+   * - Core width: the 4:1 strip at a die height of 1058.40 um, above the
+       area's 4,101 um
+     - 4213.44 um
+   * - Core width with the east tiles' supply clear of the straps
+     - 4215.36 um
    * - Die
-     - 4074.72 x 1058.40 um (3.85 to 1), 4,312,686 um2
+     - 4235.52 x 1058.40 um (4.002 to 1), 4,482,874 um2
    * - Free rows and the expected utilization
-     - 1,095,853 um2, 52.0%
+     - 1,262,396 um2, 47.1%
 
-The smaller tile and the smaller top cells of release 1.2 leave the aspect's
-height under the two tiles, so the tile column sets the height and the strip
-is 3.85 to 1 rather than 4 to 1. The die lies within the outline goal of
-4,600,000 um2 and 231,374 um2 under release 1.1's 4,544,060 um2. The tile
+The east tiles stand mirrored at the core's east end. At 4213.44 um the west
+end of their Metal5 supply stripes lay 1.44 um from the centre of a 4 um
+TopMetal1 strap, and the power grid placed no via there on 26 stripes
+(PDN-0110), so the core grows by four sites until both ends of the supply lie
+at least 0.5 um clear of every strap. The die aspect stays within the goal of
+3.98 to 4.02, and the die lies within the outline goal of 4,600,000 um2.
+
+The strip holds 118,147 um2 more free rows than the top's cells need at 52%,
+so the top's utilization comes out below its target. This is a miss of the
+specification's 52% figure, kept because the strip and the tile column are
+fixed by the die plan and the tile. The tile
 channel is held to at least four rows (15.12 um), since with the two rows that
 the column left (7.56 um) the power-grid check found every ``VDD`` rail of the
 top unconnected in trial P28D, and it stays under the limit of 30 um. The
@@ -122,8 +132,8 @@ block halo in whole sites) short of an SRAM's west and east edges, and a
 TopMetal1 strap that lies over a rail's end with less than a via's width of
 rail beneath it gets no via there (PDN-0110). Each SRAM is therefore moved by
 whole sites, the least distance away from its neighbour or its tile, until
-both its rail ends lie at least 0.5 um clear of every strap: ``u_theta`` and
-``u_gain0`` moved 4.80 um east and the east bank column 1.44 um west.
+both its rail ends lie at least 0.5 um clear of every strap. Only the east
+bank column moved, 1.44 um west.
 
 .. list-table::
    :header-rows: 1
@@ -134,50 +144,50 @@ both its rail ends lie at least 0.5 um clear of every strap: ``u_theta`` and
      - Orientation
    * - ``u_tile0``
      - 10.08
-     - 544.32
+     - 536.76
      - R0
    * - ``u_tile1``
      - 10.08
      - 11.34
      - R0
    * - ``u_tile2``
-     - 3143.04
+     - 3171.84
      - 11.34
      - MY
    * - ``u_tile3``
-     - 3143.04
-     - 544.32
+     - 3171.84
+     - 536.76
      - MY
    * - ``u_feeder.u_theta``
-     - 1412.64
-     - 933.66
+     - 1393.92
+     - 926.10
      - R0
    * - ``u_feeder.u_gain0``
-     - 1849.44
-     - 933.66
+     - 1830.72
+     - 926.10
      - R0
    * - ``u_feeder.u_gain1``
-     - 2181.60
-     - 933.66
+     - 2168.16
+     - 926.10
      - R0
    * - ``u_feeder.u_phi``
-     - 2438.40
-     - 933.66
+     - 2424.96
+     - 926.10
      - R0
    * - ``u_lists.u_list0_0``, ``u_lists.u_list3_0``
-     - 1155.84, 2508.96
+     - 1099.68, 2537.76
      - 362.88
      - MX
    * - ``u_lists.u_list0_1``, ``u_lists.u_list3_1``
-     - 1155.84, 2508.96
+     - 1099.68, 2537.76
      - 574.56
      - R0
    * - ``u_lists.u_list1_0``, ``u_lists.u_list2_0``
-     - 1155.84, 2508.96
+     - 1099.68, 2537.76
      - 11.34
      - MX
    * - ``u_lists.u_list1_1``, ``u_lists.u_list2_1``
-     - 1155.84, 2508.96
+     - 1099.68, 2537.76
      - 223.02
      - R0
 

@@ -949,13 +949,13 @@ register file and its read multiplexers take 8,649 cells and each lane 4,231.
      - 1033.44 x 487.62
      - 1053.60 x 510.30
    * - ``pi0_veto`` (own cells)
-     - 29,517
-     - 497,672
-     - 52%, with 14.5% growth
-     - 4054.56 x 1035.72
-     - 4074.72 x 1058.40
+     - 28,215
+     - 499,002
+     - 52%, with 19.2% growth (47.1% in the 4:1 strip)
+     - 4215.36 x 1035.72
+     - 4235.52 x 1058.40
 
-The figures are those of release 1.2's gated RTL. Release 1.1's tile had
+The figures are those of release 1.2's RTL. Release 1.1's tile had
 18,057 synthesized cells, 228,593 um2, a core of 1089.60 x 487.62 um and a
 die of 1109.76 x 510.30 um, and its top 500,266 um2 in a die of
 4262.88 x 1065.96 um.
@@ -977,11 +977,13 @@ is fixed at 135 rows of die, 510.30 um, so that two tiles fill a column of the
 top, and its width follows from the area. The top's outline is a strip whose
 core holds the two tile columns, the twelve SRAMs with their keep-outs (20 um
 on the pin edge, 10 um elsewhere), and the top's cells at 52%, counted at
-their routed size with the growth of trial P28K (release 1.1's netlist with
-release 1.2's clock tree, 500,266 um2 to 572,615 um2, 14.5%). Its height is
-that of the 4:1 aspect or of the tile column, whichever is taller, and with
-release 1.2's cells the column sets it, so the strip is 3.85:1. The floorplan
-document gives the derivation.
+their routed size with a growth of 19.2% (trial P29's routed top less the
+hold cells that the SRAM pin registers' delay removed in trial P31). Its
+height is that of the tile column, which is taller than the aspect needs,
+and its width is that of the die plan's 4:1 strip at that height. The strip
+holds more free rows than the top's cells fill at 52%, so the top's
+utilization falls below its target, to 47.1% by the floorplan's estimate.
+The floorplan document gives the derivation.
 
 The top's own logic is larger than the planned 10,000 cells. The feeder's
 split multipliers, the collector's reader per sector and record queue, and
@@ -1004,7 +1006,8 @@ most 566,400 um2 for the tile, its frozen outline, and at most 4,600,000 um2
 for the top, which holds four tiles that fill their columns, the twelve SRAMs
 with 20 um keep-outs and run P14's routed top cells at 52% of the area left,
 in a 4:1 strip. An outline may shrink under its goal, never grow past it. The
-outlines derived above for release 1.2 lie within them:
+top's die aspect is a goal as well, between 3.98 and 4.02. The outlines
+derived above lie within them:
 
 .. list-table::
    :header-rows: 1
@@ -1020,9 +1023,9 @@ outlines derived above for release 1.2 lie within them:
      - 537,652
      - 566,400
    * - ``pi0_veto``
-     - 4054.56 x 1035.72
-     - 4074.72 x 1058.40
-     - 4,312,686
+     - 4215.36 x 1035.72
+     - 4235.52 x 1058.40 (4.002:1)
+     - 4,482,874
      - 4,600,000
 
 Both outlines are fixed by the flow from these figures.
