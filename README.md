@@ -9,14 +9,61 @@ partition `pair_tile` do the pairing, and the top level holds the feeder, the
 crossbar, the list buffer of eight SRAMs, four table SRAMs, the sequencer and
 the collector.
 
-<img src="runs/pi0_veto_trial_route.png" alt="routed pi0_veto" width="600">
+<img src="runs/pi0_veto_p41_route.png" alt="routed pi0_veto" width="600">
 
-The routed top of trial P39, main's design for release 1.2, not yet released
-(4118.88 x 1058.40 um), the tiles filling the two end columns of the SRAM
-spine. Release 1.1's routed top (run P27) is
-[runs/pi0_veto_route.png](runs/pi0_veto_route.png).
+The routed top of run P41, main's design for release 1.2, not yet signed off:
+4235.52 x 1058.40 um (4.002:1, 4,482,874 um2), the die plan's 4:1 strip at the
+tile column's height, with the tiles filling the two end columns of the SRAM
+spine. The floorplan document (Outline) derives it. Release 1.1's routed top
+(run P27) is [runs/pi0_veto_route.png](runs/pi0_veto_route.png), and the
+3.89:1 top of trial P39 is
+[runs/pi0_veto_trial_route.png](runs/pi0_veto_trial_route.png).
 
 ## Release 1.2, in progress
+
+Main (from 1101dcf and 28240f9) adds two changes to release 1.2's design,
+and its release run has not yet passed.
+
+- Reset at a table write: the port registers `in_ready` and `out_valid`
+  still fall as soon as `rst_n` does, but they now drive only their ports.
+  The feeder takes words on `accept_enable` and the collector's handshake
+  runs on `output_valid`, copies that change only at clock edges, so no
+  register cleared between edges reaches a table SRAM's enables, gate
+  latches or pin registers. The interface and integration references
+  (Reset) state which edges can still take a word and what a sender may
+  assume, and the design review records the review of the change (RA-1 to
+  RA-7; RA-5, a bench case for the race, is open). `check-async-reset` now
+  follows each such register through its logic; it failed on the netlist
+  before the change (7 failures, 52 wrapper pins) and passes after it (run
+  A1, [runs/reset_edge.rst](runs/reset_edge.rst)). The bench, coverage and
+  mutants pass, and `make proofs` passed all 12 proofs at 1101dcf (run M5).
+- Outline: the top is the die plan's 4:1 strip, 4235.52 x 1058.40 um
+  (4.002:1, within the locked `die_aspect` goal of 3.98 to 4.02). The
+  strip leaves more free rows than the top's cells fill, so the routed
+  utilization is 47.1% against the specification's 52%, a miss listed as
+  `top_utilization`.
+
+The release candidate, run P41 (a clean `make signoff` from a clone of
+28240f9, 08:19 to 11:48 UTC on 2026-12-28, exit status 2), rebuilt the tile
+to `SIGNOFF PASS` with 29 checks, passed the tile's own checks with their
+fault cases, and `signoff run --release` of that tile gave `SIGNOFF PASS`
+with 29 checks (run P41L_tile). The top was routed (routed ECO: setup
++0.028 ns, hold +0.045 ns in the flow), but its sign-off ended `SIGNOFF
+FAIL` on two checks: `drc`, one Metal2 space marker (M2.b) at (1709.28,
+720.12) um in the pin-access jogs beside `u_list0_1`, and `record`, since the
+die, core area and wire length moved with the outline and `die_aspect`
+is not yet recorded (sign-off power 69.41 mW, setup +0.164 ns, hold +0.065
+ns, die aspect 4.0018). `make signoff` stopped there. On trial P40 of the
+same files in the project's build, `check-flat-timing` (both modes, every
+corner; func setup +0.035 ns at slow), `check-clock-tree` and
+`check-sram-hold-cells` (1 cell) passed, and the stricter antenna deck
+found 10 markers at 2 places, worst ratio 394.12 against 200 (row
+`top_antenna_strict`). Not yet run on the 4:1 top: a passing sign-off,
+the top's `--release` run, the scan shift, four-state, TopMetal2 and
+current-density checks, the census, the hand-off comparison and the
+integration reference's tables, which are still release 1.1's. The
+paragraphs below describe the 3.89:1 top of trial P39 that preceded this
+change.
 
 Release 1.2 recovers power and area with the function unchanged: at most
 104 mW at the typical corner on the workload (release 1.1: 115.4 mW), the
@@ -273,10 +320,13 @@ condition.
   window of more than 130 clusters, in one sector or spread, followed by
   full-rate 64-cluster windows (73 cycles after 131, 198 after 256).
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
-- `release_1_2`: release 1.2's release run (a clean `make signoff` from a
-  clone of main, then `signoff run --release` at each level) has not been
-  made; main's design is signed off only in the trials named above, whose
-  layouts a clean build reproduces (run P37).
+- `top_utilization`: the 4:1 strip leaves the top at 47.1% (P41) against
+  52%.
+- `top_antenna_strict`: the stricter antenna deck finds 10 markers at 2
+  places on the 4:1 top (trial P40), worst ratio 394.12 against 200.
+- `release_1_2`: release 1.2's release candidate P41 signed off the tile
+  but its top failed sign-off on one DRC marker and on the recorded
+  figures, so release 1.2 is not made.
 
 What was noticed and left as it is stands in [runs/README.rst](runs/README.rst),
 section Noticed and left. What the chip must check itself is given in the
