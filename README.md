@@ -58,9 +58,18 @@ same files in the project's build, `check-flat-timing` (both modes, every
 corner; func setup +0.035 ns at slow), `check-clock-tree` and
 `check-sram-hold-cells` (1 cell) passed, and the stricter antenna deck
 found 10 markers at 2 places, worst ratio 394.12 against 200 (row
-`top_antenna_strict`). Not yet run on the 4:1 top: a passing sign-off,
-the top's `--release` run, the scan shift, four-state, TopMetal2 and
-current-density checks, the census, the hand-off comparison and the
+`top_antenna_strict`). After P41 stopped, the top's remaining checks were
+run by hand on its layout (run P41C): TopMetal2 (0 shapes), current density
+(worst 0.306 of the limit, VSS Metal1), four-state reset and scan shift
+through all 12 chains passed; their fault cases were not run there. The
+census of P41 (run P41H, [runs/p41_census.txt](runs/p41_census.txt)) finds
+the top's units `u_feeder`, `u_config`, `u_crossbar`, `u_lists`,
+`u_sequencer`, `u_collector` and `u_reset_sync`, the twelve SRAMs and the
+tiles `u_tile0` to `u_tile3` (each with `u_reg_file`, `u_lane0`, `u_lane1`,
+`u_scheduler` and `u_flags`): 34,256 top cells and 20,542 a tile, 116,424 in
+all. P41's sign-off of both levels covered `func` and `shift` at the slow,
+typical and fast corners. Not yet run on the 4:1 top: a passing sign-off,
+the top's `--release` run, the hand-off comparison against 1.1 and the
 integration reference's tables, which are still release 1.1's. The
 paragraphs below describe the 3.89:1 top of trial P39 that preceded this
 change.
