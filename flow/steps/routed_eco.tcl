@@ -199,6 +199,39 @@ proc size_electrical_violators {report_prefix buffer_prefix slew_fraction load_f
     }
 }
 
+# Signal nets with a wire on one of LAYERS within REACH of X and Y (database units), read from the wires'
+# paths.
+proc nets_near {x y reach layers} {
+    set nets {}
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        set near 0
+        while {!$near && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set rect [$shape cget -shape]
+                if {[$rect isVia]} continue
+                set layer [$rect getTechLayer]
+                if {$layer eq "NULL" || [lsearch -exact $layers [$layer getName]] < 0} continue
+                if {[$rect xMin] <= $x + $reach && [$rect xMax] >= $x - $reach
+                        && [$rect yMin] <= $y + $reach && [$rect yMax] >= $y - $reach} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {$near} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # The flow's timing reads 0.05 to 0.1 ns below sign-off's on the same layout (runs P11 and P12), so
 # this target leaves sign-off that much more.
 set routed_eco_setup_target 0.05
@@ -470,15 +503,29 @@ puts "routed_eco: [llength $input_hold_pins] register inputs take a delay cell f
 set diode_reach 5.0
 set eco_diodes 0
 set diode_master [[ord::get_db] findMaster $antenna_cell]
+# A gate that a hardened block drives from farther than block_diode_distance takes one too: on the 4:1 top
+# of trial P40 the stricter deck found the placement buffer place7742 (sg13g2_buf_2), the only gate on
+# u_tile3's output flag_bits[6], at a cumulative ratio of 394.12 against 200 from Metal3 up, 704 um from
+# the tile's pin. The distance is the SRAM inputs' below; on P40's final database 134 of the 611 gates
+# that the tiles drive stood farther than that without a diode within diode_reach.
+set block_diode_distance 250.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         set net [$output getNet]
         set points [diode_points $net $antenna_cell]
+        lassign [$output getAvgXY] found_output output_x output_y
+        if {!$found_output} {
+            error "routed_eco: no pin shape for [$inst getName]/[[$output getMTerm] getName]"
+        }
         foreach sink [$net getITerms] {
-            if {![$sink isInputSignal] || [[[$sink getInst] getMaster] getName] ne "sg13g2_dlygate4sd3_1"} continue
+            if {![$sink isInputSignal]} continue
+            set sink_master [[$sink getInst] getMaster]
+            if {[$sink_master isBlock] || [$sink_master getName] eq $antenna_cell} continue
             lassign [$sink getAvgXY] found x y
+            set far [expr {abs($output_x - $x) + abs($output_y - $y) > [ord::microns_to_dbu $block_diode_distance]}]
+            if {[$sink_master getName] ne "sg13g2_dlygate4sd3_1" && !$far} continue
             if {[diode_within $points $x $y $diode_reach]} continue
             place_diode $block $diode_master routed_eco_diode_$eco_diodes $net $x $y
             lappend points [list 1 $x $y]
@@ -486,7 +533,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "routed_eco: $eco_diodes diodes beside hold cells that a hardened block drives"
+puts "routed_eco: $eco_diodes diodes beside hold cells that a hardened block drives and gates that it drives from more than $block_diode_distance um"
 
 # Antennas at the SRAM inputs: on trial P35's routed top the stricter deck found one gate inside
 # u_lists.u_list2_1 at a cumulative ratio of 201.77 against 200 on Metal4 and above, under the pins of
@@ -605,6 +652,33 @@ foreach inst [concat $changed $moved] {
     }
 }
 puts "routed_eco: [dict size $cleared_nets] nets on changed or moved cells, $cleared routed nets cleared"
+
+# Nets at sign-off's DRC markers are routed again with them. Trial P40 and release candidate P41 (the
+# same files) had one M2.b marker (Metal2 space or notch, 0.21 um) at (1709.28, 720.12) beside
+# u_lists.u_list0_1: the final stage's route of u_feeder.write_pointer[27] steps one track west in two
+# Metal2 jogs whose centres lie 0.245 um apart, so that two inner corners of the one net stand 0.205 um
+# apart across the step, a notch that the router's rules do not hold. Every signal net with a Metal2 wire
+# within reroute_reach of a point is taken up (at that point, _17052_ and u_feeder.write_pointer[27]).
+set reroute_points {{1709.28 720.12}}
+set reroute_reach 1.0
+foreach point $reroute_points {
+    lassign $point point_x point_y
+    set found {}
+    foreach net [nets_near [ord::microns_to_dbu $point_x] [ord::microns_to_dbu $point_y] \
+            [ord::microns_to_dbu $reroute_reach] Metal2] {
+        lappend found [$net getName]
+        if {[dict exists $cleared_nets [$net getName]]} continue
+        dict set cleared_nets [$net getName] 1
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    if {![llength $found]} {
+        puts "routed_eco: no routed net within $reroute_reach um of ($point_x, $point_y); the point no longer\
+            matches this layout"
+    } else {
+        puts "routed_eco: at ($point_x, $point_y) the nets [join $found {, }] are routed again"
+    }
+}
 global_route -end_incremental -congestion_report_file $reports/routed_eco.congestion.rpt -allow_congestion
 
 set violations [route_in_detail routed_eco]
