@@ -232,9 +232,11 @@ proc nets_near {x y reach layers} {
     return $nets
 }
 
-# The flow's timing reads 0.05 to 0.1 ns below sign-off's on the same layout (runs P11 and P12), so
-# this target leaves sign-off that much more.
-set routed_eco_setup_target 0.05
+# Paths are sized to this target before the route of the changed nets, which then costs some of it: on
+# trial T42 the reroute around its 134 new diodes took u_collector.g_queue[0].entry[24] from +0.064 ns
+# after sizing to -0.012 ns (a few fF more on each of its nets), which flat timing read too. The target
+# leaves twice that loss above the 0.05 ns that served before.
+set routed_eco_setup_target 0.20
 
 open_stage_corners 7_final $repair_corners
 set clock_tree_built 1
