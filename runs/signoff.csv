@@ -15,16 +15,17 @@ pair_tile,timed_endpoints,5490
 pair_tile,wire_length_um,699484
 pi0_veto,bench_window_latency_cycles,150
 pi0_veto,bench_window_period_cycles,72
-pi0_veto,cell_area_um2,595265
-pi0_veto,core_area_um2,4.24513e+06
-pi0_veto,die_area_um2,4.35942e+06
+pi0_veto,cell_area_um2,594586
+pi0_veto,core_area_um2,4.36593e+06
+pi0_veto,die_area_um2,4.48287e+06
+pi0_veto,die_aspect,4.00181
 pi0_veto,excepted_endpoints,8
 pi0_veto,exceptions,6
-pi0_veto,hold_slack_ns,0.054754
+pi0_veto,hold_slack_ns,0.079198
 pi0_veto,max_delays_ns,7.5
 pi0_veto,period_ns,7.5
-pi0_veto,power_mw,70.1517
-pi0_veto,setup_slack_ns,0.091565
-pi0_veto,synth_cells,29517
-pi0_veto,timed_endpoints,21328
-pi0_veto,wire_length_um,2.38543e+06
+pi0_veto,power_mw,69.4038
+pi0_veto,setup_slack_ns,0.179761
+pi0_veto,synth_cells,29649
+pi0_veto,timed_endpoints,21336
+pi0_veto,wire_length_um,2.30549e+06
