@@ -999,7 +999,9 @@ design review CR-1. From that commit on, an RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names the
 reason. Release 1.2 changed the RTL for its power plan alone (section Power),
 after the power breakdown of release 1.1 and the review of the plan (design
-review, Review of the power plan), in commit 1a41cbc.
+review, Review of the power plan), in commit 1a41cbc, and for the reset at a
+table write, after the review of the edge-timed acceptance (design review,
+Review of the edge-timed acceptance), in commit 1101dcf.
 
 The outlines joined the limits at the freeze as goals on the die area: at
 most 566,400 um2 for the tile, its frozen outline, and at most 4,600,000 um2

@@ -43,36 +43,25 @@ and its release run has not yet passed.
   utilization is 47.1% against the specification's 52%, a miss listed as
   `top_utilization`.
 
-The release candidate, run P41 (a clean `make signoff` from a clone of
-28240f9, 08:19 to 11:48 UTC on 2026-12-28, exit status 2), rebuilt the tile
-to `SIGNOFF PASS` with 29 checks, passed the tile's own checks with their
-fault cases, and `signoff run --release` of that tile gave `SIGNOFF PASS`
-with 29 checks (run P41L_tile). The top was routed (routed ECO: setup
-+0.028 ns, hold +0.045 ns in the flow), but its sign-off ended `SIGNOFF
-FAIL` on two checks: `drc`, one Metal2 space marker (M2.b) at (1709.28,
-720.12) um in the pin-access jogs beside `u_list0_1`, and `record`, since the
-die, core area and wire length moved with the outline and `die_aspect`
-is not yet recorded (sign-off power 69.41 mW, setup +0.164 ns, hold +0.065
-ns, die aspect 4.0018). `make signoff` stopped there. On trial P40 of the
-same files in the project's build, `check-flat-timing` (both modes, every
-corner; func setup +0.035 ns at slow), `check-clock-tree` and
-`check-sram-hold-cells` (1 cell) passed, and the stricter antenna deck
-found 10 markers at 2 places, worst ratio 394.12 against 200 (row
-`top_antenna_strict`). After P41 stopped, the top's remaining checks were
-run by hand on its layout (run P41C): TopMetal2 (0 shapes), current density
-(worst 0.306 of the limit, VSS Metal1), four-state reset and scan shift
-through all 12 chains passed; their fault cases were not run there. The
-census of P41 (run P41H, [runs/p41_census.txt](runs/p41_census.txt)) finds
-the top's units `u_feeder`, `u_config`, `u_crossbar`, `u_lists`,
-`u_sequencer`, `u_collector` and `u_reset_sync`, the twelve SRAMs and the
-tiles `u_tile0` to `u_tile3` (each with `u_reg_file`, `u_lane0`, `u_lane1`,
-`u_scheduler` and `u_flags`): 34,256 top cells and 20,542 a tile, 116,424 in
-all. P41's sign-off of both levels covered `func` and `shift` at the slow,
-typical and fast corners. Not yet run on the 4:1 top: a passing sign-off,
-the top's `--release` run, the hand-off comparison against 1.1 and the
-integration reference's tables, which are still release 1.1's. The
-paragraphs below describe the 3.89:1 top of trial P39 that preceded this
-change.
+The first release candidate, run P41 (a clean `make signoff` of 28240f9),
+signed off the tile but its top failed sign-off on one Metal2 space marker
+(M2.b, at 1709.28, 720.12 um, a notch in one net's jogs) and on the
+recorded figures, and trial P40 of the same files found 10 markers at 2
+places in the stricter antenna deck (worst ratio 394.12 against 200, at the
+only gate on a tile output). The routed ECO now puts a diode beside each
+gate that a tile drives from over 250 um, routes again the nets at that
+marker, and sizes paths to 0.20 ns of setup before its route (trials T42
+and T43). On trial T43 (main's routed ECO in the project's build, on P40's
+final database) the top ended `SIGNOFF PASS` with 30 checks in `signoff run
+--record`, whose figures are now the record in `runs/signoff.csv` (setup
++0.180 ns, hold +0.079 ns, 69.40 mW, die aspect 4.0018); `check-flat-timing`
+passed in both modes at every corner, and the stricter antenna deck,
+`check-clock-tree`, `check-sram-hold-cells` (1 cell), `check-topmetal2`,
+`check-reset-four-state`, `check-top-scan` and the hand-off views passed,
+with routed utilization 47.1% (listed). The release run P42, a clean `make
+signoff` of 605356d, is the next step; until it passes, release 1.2 is not
+made. The paragraphs below describe the 3.89:1 top of trial P39 that
+preceded the 4:1 outline.
 
 Release 1.2 recovers power and area with the function unchanged: at most
 104 mW at the typical corner on the workload (release 1.1: 115.4 mW), the
@@ -331,11 +320,8 @@ condition.
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
 - `top_utilization`: the 4:1 strip leaves the top at 47.1% (P41) against
   52%.
-- `top_antenna_strict`: the stricter antenna deck finds 10 markers at 2
-  places on the 4:1 top (trial P40), worst ratio 394.12 against 200.
-- `release_1_2`: release 1.2's release candidate P41 signed off the tile
-  but its top failed sign-off on one DRC marker and on the recorded
-  figures, so release 1.2 is not made.
+- `release_1_2`: release 1.2's release run has not yet passed; trial T43
+  of main's files signed off the top.
 
 What was noticed and left as it is stands in [runs/README.rst](runs/README.rst),
 section Noticed and left. What the chip must check itself is given in the
