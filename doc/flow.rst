@@ -575,7 +575,7 @@ cell changed:
    at 0.79 ns against 0.595 ns, and a list register's output at 311 fF
    against 300 fF after the route had moved its wire from 292 fF; sign-off
    failed all three.
-#. for each endpoint under a setup target of 0.05 ns, worst first, try the
+#. for each endpoint under a setup target of 0.20 ns, worst first, try the
    two next larger drives of every cell on its data path, one at a time on
    the extracted parasitics, which a resized cell keeps; keep the trial that
    gains most at the endpoint (at least 2 ps) without a worse total negative
@@ -627,10 +627,15 @@ cell changed:
    +0.056 ns and this session +0.038 ns. Most such inputs are the SRAMs' pin
    registers, whose leaves lie later than the mean (27 inputs on P35's
    final database).
-#. put a diode beside each hold cell that a tile output drives, unless one
-   stands within 5 um of its input: the stricter antenna deck found such
-   gates on five tile-output nets at ratios up to 928 against 200 on trial
-   P33's routed top, each on a net whose diodes stood at other pins
+#. put a diode beside each hold cell that a tile output drives, and beside
+   each other gate that a tile output drives from more than 250 um, unless
+   one stands within 5 um of its input: the stricter antenna deck found such
+   hold cells on five tile-output nets at ratios up to 928 against 200 on
+   trial P33's routed top, each on a net whose diodes stood at other pins,
+   and on trial P40's 4:1 top the placement buffer ``place7742``, the only
+   gate on ``u_tile3``'s output ``flag_bits[6]``, 704 um from the tile's
+   pin, at 394.12 (134 of the 611 gates that the tiles drive stood farther
+   than 250 um without a diode on P40's final database)
 #. put a diode beside each SRAM input whose driver stands more than 250 um
    from the pin, unless one stands within 5 um: on trial P35's routed top the
    stricter deck found one gate inside ``u_lists.u_list2_1`` at a cumulative
@@ -645,14 +650,30 @@ cell changed:
    this put a grown register 250 um away, whose SRAM output then drove 0.14 pF
    against its limit of 0.06 pF. The legalizer then runs with every other
    cell held, and the stage stops if a held cell moved.
-#. take up the wires of every net on a changed or moved cell, route those
-   nets (incremental global route, then the detailed router, which keeps the
+#. take up the wires of every net on a changed or moved cell, and of every
+   signal net with a Metal2 wire within 1 um of a listed sign-off DRC marker,
+   and route those nets (incremental global route, then the detailed router, which keeps the
    other nets' wires), antenna rounds as in the route step, fill, extraction
    and the reports ``reports/routed_eco.*``; the stage stops on any routing
    violation
 
+The one listed marker is the M2.b (Metal2 space or notch, 0.21 um) of
+release candidate P41 at (1709.28, 720.12) beside ``u_lists.u_list0_1``: the
+final stage's route of ``u_feeder.write_pointer[27]`` steps one track west
+in two Metal2 jogs whose centres lie 0.245 um apart, so that two inner
+corners of the one net stand 0.205 um apart, a notch that the router's rules
+do not hold. Its nets, ``_17052_`` and ``u_feeder.write_pointer[27]``, routed
+again in trial T42, and sign-off found no marker there. A point that no
+longer meets a net is reported in the stage's log and changes nothing.
+
 The flow's timing reads 0.05 to 0.1 ns below sign-off's on the same layout
-(runs P11 and P12), which the setup target leaves in hand. Sign-off, the GDS,
+(runs P11 and P12), but flat timing reads what the flow reads, and the route
+of the changed nets costs some of what sizing gains: on trial T42, with the
+earlier target of 0.05 ns, the route round the new diodes took a collector
+queue path from +0.064 ns after sizing to -0.012 ns, in the flow and in
+``check-flat-timing`` alike. The target of 0.20 ns leaves twice that loss;
+trial T43 ended at +0.024 ns in the flow (the input ``rst_n`` through its
+reset cells), +0.150 ns in flat timing and +0.180 ns in sign-off. Sign-off, the GDS,
 the hand-off views and the top's own checks read the ``7_eco`` files; the
 tile has no ECO hook and keeps ``7_final``.
 
