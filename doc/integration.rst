@@ -9,10 +9,12 @@ across the whole block. Inside, it holds four instances of the hardened
 partition ``pair_tile`` and twelve SRAMs of the kit. TopMetal2 is left to the
 chip.
 
-Figures of both levels come from the build of run P27 (commit 4d3afb9,
-``make signoff`` from a clean checkout, the release run of 1.1) and both
-levels' sign-off in it. Release 1.0's figures are kept in the run records. Sizes and
-positions stand only in the generated tables. Those tables are written into
+Figures of both levels come from the build of run P42 (commit 605356d,
+``make signoff`` from a clean checkout, the release run of 1.2) and both
+levels' sign-off in it. The outline built by run P42 is 4235.52 x 1058.40 um,
+an aspect ratio of 4.002:1. The figures of earlier releases are kept in the
+run records. Other sizes and positions stand only in the generated tables.
+Those tables are written into
 this document by ``scripts/integration_tables.py`` (``make
 integration-tables HANDOFF_RUN=...``) from the hand-off views and reports of
 the run that the comment above each table names, and they are not edited by
@@ -69,7 +71,7 @@ each mode's constraints again with that arrival as a number, which holds for
 one corner only. ``make handoff`` then reads every written SDC with the
 hand-off SPEF alone and requires the setup and hold slack at every port to
 equal that of the committed SDC within 0.5 ps. This passed for all 152 ports
-of the tile and all 119 ports of the top (P27), in both
+of the tile and all 119 ports of the top (P42), in both
 modes at all three corners. The LEF is held to the netlist's ports, its
 supply pins to TopMetal1 alone, and TopVia2 and TopMetal2 must be empty.
 
@@ -82,7 +84,7 @@ symmetry. The block was built and checked in R0, with the input stream on the
 north edge.
 
 .. begin generated outline
-.. written by scripts/integration_tables.py from the hand-off LEFs of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off LEFs of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -94,12 +96,12 @@ north edge.
      - Symmetry
    * - ``pi0_veto``
      - BLOCK
-     - 4262.88 x 1065.96
+     - 4235.52 x 1058.40
      - 0, 0
      - none
    * - ``pair_tile``
      - BLOCK
-     - 1109.76 x 510.30
+     - 1053.60 x 510.30
      - 0, 0
      - none
 
@@ -109,7 +111,7 @@ The tiles and the SRAMs stand inside the block as given below, each at the
 lower left corner of its placed outline.
 
 .. begin generated instances
-.. written by scripts/integration_tables.py from the top's 7_eco.def of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's 7_eco.def of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -121,84 +123,84 @@ lower left corner of its placed outline.
      - Size (um)
    * - ``u_feeder.u_gain0.u_macro``
      - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
-     - 1849.44, 933.66
+     - 1830.72, 926.10
      - R0
      - 236.80 x 118.78
    * - ``u_feeder.u_gain1.u_macro``
      - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
-     - 2181.60, 933.66
+     - 2168.16, 926.10
      - R0
      - 236.80 x 118.78
    * - ``u_feeder.u_phi.u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - 2438.40, 933.66
+     - 2424.96, 926.10
      - R0
      - 416.64 x 118.78
    * - ``u_feeder.u_theta.u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - 1412.64, 933.66
+     - 1393.92, 926.10
      - R0
      - 416.64 x 118.78
    * - ``u_lists.u_list0_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 1155.84, 362.88
+     - 1099.68, 362.88
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list0_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 1155.84, 574.56
+     - 1099.68, 574.56
      - R0
      - 596.48 x 118.78
    * - ``u_lists.u_list1_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 1155.84, 11.34
+     - 1099.68, 11.34
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list1_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 1155.84, 223.02
+     - 1099.68, 223.02
      - R0
      - 596.48 x 118.78
    * - ``u_lists.u_list2_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2508.96, 11.34
+     - 2537.76, 11.34
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list2_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2508.96, 223.02
+     - 2537.76, 223.02
      - R0
      - 596.48 x 118.78
    * - ``u_lists.u_list3_0.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2508.96, 362.88
+     - 2537.76, 362.88
      - MX
      - 596.48 x 118.78
    * - ``u_lists.u_list3_1.u_macro``
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 2508.96, 574.56
+     - 2537.76, 574.56
      - R0
      - 596.48 x 118.78
    * - ``u_tile0``
      - ``pair_tile``
-     - 10.08, 544.32
+     - 10.08, 536.76
      - R0
-     - 1109.76 x 510.30
+     - 1053.60 x 510.30
    * - ``u_tile1``
      - ``pair_tile``
      - 10.08, 11.34
      - R0
-     - 1109.76 x 510.30
+     - 1053.60 x 510.30
    * - ``u_tile2``
      - ``pair_tile``
-     - 3143.04, 11.34
+     - 3171.84, 11.34
      - MY
-     - 1109.76 x 510.30
+     - 1053.60 x 510.30
    * - ``u_tile3``
      - ``pair_tile``
-     - 3143.04, 544.32
+     - 3171.84, 536.76
      - MY
-     - 1109.76 x 510.30
+     - 1053.60 x 510.30
 
 .. end generated instances
 
@@ -210,7 +212,7 @@ Signal pins lie on the block's edges, on the layers given below. Positions
 are the centres of the pin shapes in the block's coordinates.
 
 .. begin generated pins
-.. written by scripts/integration_tables.py from the top's hand-off LEF of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -227,71 +229,71 @@ are the centres of the pin shapes in the block's coordinates.
      - ``scan_in[0]`` to ``scan_in[11]``
      - input
      - Metal4
-     - 2090.40 to 2106.24
+     - 2076.96 to 2092.80
      - 1.44
-     - 1065.46
+     - 1057.90
      - 0.20 x 1.00
    * - north
      - ``test_mode``
      - input
      - Metal4
-     - 2107.68
+     - 2094.24
      - 
-     - 1065.46
+     - 1057.90
      - 0.20 x 1.00
    * - north
      - ``scan_en``
      - input
      - Metal4
-     - 2109.12
+     - 2095.68
      - 
-     - 1065.46
+     - 1057.90
      - 0.20 x 1.00
    * - north
      - ``clk``
      - input
      - Metal4
-     - 2110.56
+     - 2097.12
      - 
-     - 1065.46
+     - 1057.90
      - 0.20 x 1.00
    * - north
      - ``rst_n``
      - input
      - Metal4
-     - 2112.00
+     - 2098.56
      - 
-     - 1065.46
+     - 1057.90
      - 0.20 x 1.00
    * - north
      - ``in_valid``
      - input
      - Metal4
-     - 2113.44
+     - 2100.00
      - 
-     - 1065.46
+     - 1057.90
      - 0.20 x 1.00
    * - north
      - ``in_ready``
      - output
      - Metal4
-     - 2114.88
+     - 2101.44
      - 
-     - 1065.46
+     - 1057.90
      - 0.20 x 1.00
    * - north
      - ``in_data[0]`` to ``in_data[39]``
      - input
      - Metal4
-     - 2116.32 to 2172.48
+     - 2102.88 to 2159.04
      - 1.44
-     - 1065.46
+     - 1057.90
      - 0.20 x 1.00
    * - south
      - ``out_valid``
      - output
      - Metal4
-     - 2087.52
+     - 2074.08
      - 
      - 0.50
      - 0.20 x 1.00
@@ -299,7 +301,7 @@ are the centres of the pin shapes in the block's coordinates.
      - ``out_ready``
      - input
      - Metal4
-     - 2088.96
+     - 2075.52
      - 
      - 0.50
      - 0.20 x 1.00
@@ -307,7 +309,7 @@ are the centres of the pin shapes in the block's coordinates.
      - ``out_data[0]`` to ``out_data[47]``
      - output
      - Metal4
-     - 2090.40 to 2158.08
+     - 2076.96 to 2144.64
      - 1.44
      - 0.50
      - 0.20 x 1.00
@@ -315,7 +317,7 @@ are the centres of the pin shapes in the block's coordinates.
      - ``scan_out[0]`` to ``scan_out[11]``
      - output
      - Metal4
-     - 2159.52 to 2175.36
+     - 2146.08 to 2161.92
      - 1.44
      - 0.50
      - 0.20 x 1.00
@@ -334,7 +336,7 @@ of the tiles and the Metal5 straps over the SRAMs. The short pieces in the
 table feed the Metal1 rails beside the SRAMs through via stacks.
 
 .. begin generated supplies
-.. written by scripts/integration_tables.py from the top's hand-off LEF of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -351,56 +353,29 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
    * - ``VDD``
      - TopMetal1
      - upright, full height
-     - 54
+     - 53
      - 4.00
-     - 69.12 to 4241.28
+     - 69.12 to 4162.56
      - 78.72
-     - 11.12 to 1054.84
+     - 11.12 to 1047.28
      - every place of the pitch filled
    * - ``VDD``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 1146.36
+     - 1818.76
      - 
-     - 11.12 to 136.71
-     - 
-   * - ``VDD``
-     - TopMetal1
-     - upright, short
-     - 1
-     - 4.00
-     - 1146.36
-     - 
-     - 218.61 to 348.39
+     - 918.32 to 1047.28
      - 
    * - ``VDD``
      - TopMetal1
      - upright, short
      - 1
      - 4.00
-     - 1146.36
+     - 2412.44
      - 
-     - 354.69 to 484.47
-     - 
-   * - ``VDD``
-     - TopMetal1
-     - upright, short
-     - 1
-     - 4.00
-     - 1146.36
-     - 
-     - 566.37 to 696.15
-     - 
-   * - ``VDD``
-     - TopMetal1
-     - upright, short
-     - 1
-     - 1.64
-     - 1833.60
-     - 
-     - 929.25 to 1054.84
+     - 918.32 to 1047.28
      - 
    * - ``VSS``
      - TopMetal1
@@ -409,23 +384,14 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - 4.00
      - 29.76 to 4201.92
      - 78.72
-     - 10.71 to 1055.25
+     - 10.71 to 1047.69
      - every place of the pitch filled
    * - ``VSS``
      - TopMetal1
      - upright, short
      - 1
-     - 2.00
-     - 2422.28
-     - 
-     - 925.47 to 1055.25
-     - 
-   * - ``VSS``
-     - TopMetal1
-     - upright, short
-     - 1
      - 4.00
-     - 3120.92
+     - 1080.76
      - 
      - 10.71 to 132.93
      - 
@@ -434,7 +400,7 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - upright, short
      - 1
      - 4.00
-     - 3120.92
+     - 1080.76
      - 
      - 214.83 to 344.61
      - 
@@ -443,7 +409,7 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - upright, short
      - 1
      - 4.00
-     - 3120.92
+     - 1080.76
      - 
      - 358.47 to 488.25
      - 
@@ -452,7 +418,61 @@ table feed the Metal1 rails beside the SRAMs through via stacks.
      - upright, short
      - 1
      - 4.00
-     - 3120.92
+     - 1080.76
+     - 
+     - 570.15 to 699.93
+     - 
+   * - ``VSS``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 1825.32
+     - 
+     - 917.91 to 1047.69
+     - 
+   * - ``VSS``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 2419.00
+     - 
+     - 917.91 to 1047.69
+     - 
+   * - ``VSS``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 3157.00
+     - 
+     - 10.71 to 132.93
+     - 
+   * - ``VSS``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 3157.00
+     - 
+     - 214.83 to 344.61
+     - 
+   * - ``VSS``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 3157.00
+     - 
+     - 358.47 to 488.25
+     - 
+   * - ``VSS``
+     - TopMetal1
+     - upright, short
+     - 1
+     - 4.00
+     - 3157.00
      - 
      - 570.15 to 699.93
      - 
@@ -464,9 +484,9 @@ these pins, joined to them by TopVia2 at each crossing. In OpenROAD this is a
 macro grid for ``pi0_veto`` with ``add_pdn_connect`` between TopMetal1 and
 TopMetal2 and no stripes of its own. Every full-height strap must be crossed
 at least once. The short pieces should be crossed too, because the drop below
-assumed every pin shape fed. In run P27, sign-off fed the grid at the
-TopMetal1 pin shapes with ideal supplies and found a static drop of 0.114% on
-``VDD`` and 0.113% on ``VSS`` at 115.4 mW, against the specification's 2.0%.
+assumed every pin shape fed. In run P42, sign-off fed the grid at the
+TopMetal1 pin shapes with ideal supplies and found a static drop of 0.097% on
+``VDD`` and 0.093% on ``VSS`` at 69.40 mW, against the specification's 2.0%.
 The chip's grid adds its own drop to these figures.
 
 
@@ -477,7 +497,7 @@ The obstructions cover Metal1 to TopMetal1 over the outline, except two
 columns at the east and west edges that are free on every layer.
 
 .. begin generated obstructions
-.. written by scripts/integration_tables.py from the top's hand-off LEF of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off LEF of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -487,22 +507,22 @@ columns at the east and west edges that are free on every layer.
      - Upper right (um)
    * - Metal1
      - 10.08, 0.00
-     - 4252.80, 1065.96
+     - 4225.44, 1058.40
    * - Metal2
      - 10.08, 0.00
-     - 4252.80, 1065.96
+     - 4225.44, 1058.40
    * - Metal3
      - 10.08, 0.00
-     - 4252.80, 1065.96
+     - 4225.44, 1058.40
    * - Metal4
      - 10.08, 0.00
-     - 4252.80, 1065.96
+     - 4225.44, 1058.40
    * - Metal5
      - 10.08, 0.00
-     - 4252.80, 1065.96
+     - 4225.44, 1058.40
    * - TopMetal1
      - 10.08, 0.00
-     - 4252.80, 1065.96
+     - 4225.44, 1058.40
 
 TopMetal2 carries no obstruction and no pin.
 
@@ -536,7 +556,7 @@ hand-off LEF check requires a gate and a diffusion figure on every signal
 pin and a positive gate area on every input that is read.
 
 .. begin generated antenna
-.. written by scripts/integration_tables.py from both hand-off LEFs of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from both hand-off LEFs of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -551,212 +571,212 @@ pin and a positive gate area on every input that is read.
    * - ``pi0_veto``
      - ``clk``
      - input
-     - 2.902
+     - 1.451
      - 0.000
-     - 145.377
-     - 1.227
+     - 119.441
+     - 0.975
    * - ``pi0_veto``
      - ``in_data`` (40)
      - input
-     - 0.109 to 0.315
+     - 0.109
      - 0.000
-     - 5.457 to 12.490
-     - 0.144 to 0.253
+     - 5.181 to 13.143
+     - 0.144 to 0.289
    * - ``pi0_veto``
      - ``in_ready``
      - output
      - 0.000
      - 1.414
-     - 4.904
+     - 5.660
      - 0.108
    * - ``pi0_veto``
      - ``in_valid``
      - input
      - 0.315
      - 0.000
-     - 5.943
-     - 0.144
+     - 9.527
+     - 0.253
    * - ``pi0_veto``
      - ``out_data`` (48)
      - output
      - 0.000
      - 0.299 to 1.414
-     - 2.912 to 5.948
-     - 0.108
+     - 2.744 to 5.696
+     - 0.108 to 0.180
    * - ``pi0_veto``
      - ``out_ready``
      - input
-     - 0.315
+     - 1.451
      - 0.000
-     - 5.122
-     - 0.180
+     - 6.515
+     - 0.253
    * - ``pi0_veto``
      - ``out_valid``
      - output
      - 0.000
      - 1.414
-     - 4.172
+     - 4.736
      - 0.108
    * - ``pi0_veto``
      - ``rst_n``
      - input
-     - 0.315
+     - 1.451
      - 0.000
-     - 9.970
-     - 0.180
+     - 7.149
+     - 0.144
    * - ``pi0_veto``
      - ``scan_en``
      - input
-     - 0.542
+     - 0.181
      - 0.000
-     - 156.149
-     - 0.650
+     - 7.462
+     - 0.180
    * - ``pi0_veto``
      - ``scan_in`` (12)
      - input
      - 0.109 to 0.725
      - 0.000
-     - 4.462 to 216.379
-     - 0.144 to 0.433
+     - 5.217 to 222.546
+     - 0.144 to 0.325
    * - ``pi0_veto``
      - ``scan_out`` (12)
      - output
      - 0.000
      - 1.414
-     - 3.488 to 6.656
+     - 3.980 to 5.600
      - 0.108
    * - ``pi0_veto``
      - ``test_mode``
      - input
-     - 0.213
+     - 0.394
      - 0.000
-     - 16.878
-     - 0.217
+     - 49.638
+     - 0.433
    * - ``pair_tile``
      - ``clk``
      - input
-     - 2.902
+     - 1.451
      - 0.000
-     - 123.361
-     - 0.578
+     - 65.437
+     - 0.325
    * - ``pair_tile``
      - ``flag_bits`` (16)
      - output
      - 0.000
      - 1.414
-     - 5.947 to 15.850
-     - 0.072 to 0.217
+     - 5.983 to 19.854
+     - 0.072 to 0.144
    * - ``pair_tile``
      - ``flag_valid``
      - output
      - 0.000
      - 1.414
-     - 9.249
-     - 0.144
+     - 6.763
+     - 0.072
    * - ``pair_tile``
      - ``ld0_addr`` (4)
      - input
      - 0.109
      - 0.000
-     - 9.802 to 12.810
+     - 8.598 to 10.974
      - 0.144 to 0.253
    * - ``pair_tile``
      - ``ld0_data`` (40)
      - input
      - 0.000 to 0.315
      - 0.000
-     - 0.200 to 17.362
-     - 0.000 to 0.361
+     - 0.200 to 16.530
+     - 0.000 to 0.253
    * - ``pair_tile``
      - ``ld0_valid``
      - input
-     - 0.315
+     - 0.109
      - 0.000
-     - 12.921
-     - 0.180
+     - 10.864
+     - 0.217
    * - ``pair_tile``
      - ``ld1_addr`` (4)
      - input
      - 0.109
      - 0.000
-     - 11.313 to 18.336
-     - 0.180 to 0.289
+     - 10.954 to 19.620
+     - 0.144 to 0.289
    * - ``pair_tile``
      - ``ld1_data`` (40)
      - input
      - 0.000 to 0.109
      - 0.000
-     - 0.200 to 17.110
+     - 0.200 to 16.458
      - 0.000 to 0.289
    * - ``pair_tile``
      - ``ld1_valid``
      - input
      - 0.109
      - 0.000
-     - 12.930
+     - 13.371
      - 0.144
    * - ``pair_tile``
      - ``rst_n``
      - input
-     - 0.315
+     - 0.181
      - 0.000
-     - 7.185
-     - 0.144
+     - 8.188
+     - 0.180
    * - ``pair_tile``
      - ``scan_en``
      - input
-     - 0.361
+     - 0.181
      - 0.000
-     - 86.983
-     - 0.541
+     - 10.283
+     - 0.253
    * - ``pair_tile``
      - ``scan_in`` (2)
      - input
      - 0.109
      - 0.000
-     - 5.950 to 6.225
+     - 7.975 to 8.214
      - 0.180 to 0.217
    * - ``pair_tile``
      - ``scan_out`` (2)
      - output
      - 0.000
      - 1.414
-     - 3.919 to 5.287
+     - 3.811 to 4.171
      - 0.072
    * - ``pair_tile``
      - ``test_mode``
      - input
      - 0.315
      - 0.000
-     - 7.530
-     - 0.144
+     - 9.483
+     - 0.180
    * - ``pair_tile``
      - ``win_count`` (5)
      - input
      - 0.109
      - 0.000
-     - 7.833 to 11.034
-     - 0.108 to 0.180
+     - 7.665 to 10.063
+     - 0.144 to 0.217
    * - ``pair_tile``
      - ``win_hi`` (16)
      - input
      - 0.109
      - 0.000
-     - 12.309 to 18.079
+     - 12.635 to 18.754
      - 0.144 to 0.325
    * - ``pair_tile``
      - ``win_lo`` (16)
      - input
      - 0.109
      - 0.000
-     - 9.489 to 15.369
-     - 0.144 to 0.253
+     - 8.998 to 19.761
+     - 0.144 to 0.289
    * - ``pair_tile``
      - ``win_start``
      - input
      - 0.109
      - 0.000
-     - 8.206
+     - 6.729
      - 0.180
 
 .. end generated antenna
@@ -766,7 +786,7 @@ TopMetal2
 =========
 
 The block draws no shape on TopMetal2 or TopVia2 (``check-topmetal2`` on the
-GDS files of run P27). TopMetal2 over the whole outline is left to the
+GDS files of run P42). TopMetal2 over the whole outline is left to the
 chip's grid and routing.
 
 
@@ -783,7 +803,7 @@ arrivals the port budgets count from. The last column gives the clock-tree
 arcs of the Liberty view, written from that corner's extraction.
 
 .. begin generated clock
-.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from the hand-off SDC reports and Liberty views of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -798,35 +818,35 @@ arcs of the Liberty view, written from that corner's extraction.
      - Liberty view, min / max tree (ns)
    * - slow_1p08V_125C
      - max
-     - 2.933
-     - 3.113 / 2.753
-     - 2.497 to 3.320 (4642)
-     - 2.130 to 2.620 (12)
-     - 1.059 to 1.713 (4)
-     - 1.115 / 3.161
+     - 3.292
+     - 3.489 / 3.095
+     - 2.858 to 4.047 (4656)
+     - 2.203 to 2.602 (12)
+     - 1.163 to 1.375 (4)
+     - 2.319 / 3.855
    * - typ_1p20V_25C
      - nominal
-     - 1.859
-     - 1.974 / 1.744
-     - 1.575 to 2.124 (4642)
-     - 1.338 to 1.668 (12)
-     - 0.699 to 1.110 (4)
-     - 0.735 / 2.023
+     - 2.046
+     - 2.184 / 1.909
+     - 1.780 to 2.479 (4656)
+     - 1.358 to 1.622 (12)
+     - 0.715 to 0.848 (4)
+     - 1.429 / 2.361
    * - fast_1p32V_m40C
      - min
-     - 1.277
-     - 1.359 / 1.194
-     - 1.079 to 1.473 (4642)
-     - 0.911 to 1.151 (12)
-     - 0.493 to 0.782 (4)
-     - 0.519 / 1.403
+     - 1.365
+     - 1.452 / 1.279
+     - 1.178 to 1.652 (4656)
+     - 0.893 to 1.090 (12)
+     - 0.465 to 0.554 (4)
+     - 0.940 / 1.574
 
-The reference register of the ``func`` budgets is ``u_collector.queue_valid[15]$_SDFFE_PN0P_/CLK`` at the slow corner.
+The reference register of the ``func`` budgets is ``u_collector.g_sector[0].position[3]$_SDFFE_PN0P_/CLK`` at the slow corner.
 
 .. end generated clock
 
-Sign-off in run P27 measured a mean arrival of 2.935 ns at slow, 1.861 ns
-at typical and 1.278 ns at fast on its own extraction. The constraints assume
+Sign-off in run P42 measured a mean arrival of 3.294 ns at slow, 2.048 ns
+at typical and 1.366 ns at fast on its own extraction. The constraints assume
 a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and a
 ``sg13g2_buf_4`` driving ``clk``.
 
@@ -973,7 +993,7 @@ to 11 through the top's own flops. Every ``scan_in`` pin is on the north edge
 and every ``scan_out`` pin on the south edge.
 
 .. begin generated scan
-.. written by scripts/integration_tables.py from the scan-chain reports of both levels of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from the scan-chain reports of both levels of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -1027,29 +1047,29 @@ and every ``scan_out`` pin on the south edge.
      - ``scan_in[8]``
      - ``scan_out[8]``
      - top
-     - 1160
+     - 1164
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
      - top
-     - 1160
+     - 1164
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - top
-     - 1161
+     - 1164
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
      - top
-     - 1161
+     - 1164
 
 .. end generated scan
 
 In ``shift`` both ``test_mode`` and ``scan_en`` are held at 1 and ``clk`` is
 the shift clock at 40 ns. ``test_mode`` opens every clock gate through its
 test enable and hands ``rst_n`` to every register. In operation both are held
-at 0. The shift simulation of run P27 (``check-top-scan``) shifted all twelve
+at 0. The shift simulation of run P42 (``check-top-scan``) shifted all twelve
 chains through the final netlists.
 
 
@@ -1062,7 +1082,7 @@ reaches a pin of the block. The table gives the ties as they stand in the
 hand-off netlist.
 
 .. begin generated ties
-.. written by scripts/integration_tables.py from the top's hand-off netlist of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from the top's hand-off netlist of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -1122,7 +1142,7 @@ clock gates. All four tile instances use one tile view, so one figure covers
 all four.
 
 .. begin generated register_file
-.. written by scripts/integration_tables.py from the tile's register-file report of P27; edit the script, not the table
+.. written by scripts/integration_tables.py from the tile's register-file report of P42; edit the script, not the table
 
 .. list-table::
    :header-rows: 1
@@ -1132,15 +1152,15 @@ all four.
      - Parasitics
      - Verdict
    * - slow_1p08V_125C
-     - 2.501
+     - 1.945
      - ``7_final.slow.spef``
      - PASS
    * - typ_1p20V_25C
-     - 4.337
+     - 3.998
      - ``7_final.spef``
      - PASS
    * - fast_1p32V_m40C
-     - 5.387
+     - 5.175
      - ``7_final.fast.spef``
      - PASS
 
@@ -1152,10 +1172,10 @@ Register-file flops behind clock gates: 624 of 624 (100.0%, PASS).
 Power
 =====
 
-Sign-off in run P27 gave 115.4 mW at the typical corner. The activity came
+Sign-off in run P42 gave 69.40 mW at the typical corner. The activity came
 from the bench's ``workload`` run (``+test=workload +seed=1``, 30.6 us) on the
 final netlist at 7.5 ns, simulated without cell delays, so glitch power is
-left out. Each tile counted with the 13.96 mW of its own sign-off (P27).
+left out. Each tile counted with the 8.32 mW of its own sign-off (P42).
 
 .. list-table::
    :header-rows: 1
@@ -1163,17 +1183,17 @@ left out. Each tile counted with the 13.96 mW of its own sign-off (P27).
    * - Part
      - Power (mW)
    * - clock network
-     - 20.66
+     - 12.13
    * - flip-flops
-     - 21.66
+     - 11.00
    * - combinational cells
-     - 7.53
+     - 6.26
    * - four tiles
-     - 56.98
+     - 33.26
    * - twelve SRAMs
-     - 8.97
+     - 6.76
    * - total
-     - 115.8
+     - 69.40
 
 Leakage is 0.01 mW of the total. The SRAMs' share is the sum of their
 instances in sign-off's power report of the same run.
@@ -1187,7 +1207,7 @@ Not checked at this level
   block's area within those rules.
 * DRC and LVS inside the tiles and the SRAMs, which sign-off at this level
   treats as black boxes. The tile passed its own DRC, with the kit's extra
-  rules, and its LVS in run P27, and the SRAMs are the kit's.
+  rules, and its LVS in run P42, and the SRAMs are the kit's.
 
 
 Known weaknesses
@@ -1212,9 +1232,9 @@ Known weaknesses
        and 198 after 256
    * - DR-12 SRAM clock tap (open)
      - the slow corner
-     - the SRAM clock pins are 0.482 to 0.703 ns ahead of the top's median
-       register arrival in run P27, against the planned 0.8 ns, so 730
-       delay cells on the SRAM inputs hold them
+     - the SRAM clock pins are 0.842 to 0.978 ns ahead of the top's median
+       register arrival in run P42, against the planned 0.8 ns, and hold
+       repair left 1 delay cell on the SRAM inputs
    * - hand-off SDC per corner
      - reading one file at another corner
      - the budgets count from the wrong arrival, by up to the difference of
