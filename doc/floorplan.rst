@@ -107,6 +107,8 @@ TopMetal1 strap, and the power grid placed no via there on 26 stripes
 (PDN-0110), so the core grows by four sites until both ends of the supply lie
 at least 0.5 um clear of every strap. The die aspect stays within the goal of
 3.98 to 4.02, and the die lies within the outline goal of 4,600,000 um2.
+Release 1.2's release run, P42, built this outline, and its sign-off
+measured a die aspect of 4.0018 and 47.1% of routed utilization.
 
 The strip holds 118,147 um2 more free rows than the top's cells need at 52%,
 so the top's utilization comes out below its target. This is a miss of the

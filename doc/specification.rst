@@ -1030,4 +1030,5 @@ derived above lie within them:
      - 4,482,874
      - 4,600,000
 
-Both outlines are fixed by the flow from these figures.
+Both outlines are fixed by the flow from these figures; release 1.2's release
+run, P42, built them.
