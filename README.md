@@ -258,6 +258,9 @@ condition.
 - `drc_density`: sign-off's DRC ran without the density rules at both levels.
 - `top_utilization`: the 4:1 strip leaves the top at 47.1% (P42) against
   52%.
+- `reset_race_bench`: design review RA-5, no bench case for a table write
+  cut by `rst_n` (the bench is locked); `check-async-reset` on the netlist
+  stands in.
 
 What was noticed and left as it is stands in [runs/README.rst](runs/README.rst),
 section Noticed and left. What the chip must check itself is given in the
